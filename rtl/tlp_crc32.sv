@@ -33,8 +33,8 @@ module tlp_crc32 (
     return masks;
   endfunction
 
-  localparam logic [31:0][95:0] FOLD64 = fold_masks(64);
-  localparam logic [31:0][95:0] FOLD32 = fold_masks(32);
+  localparam logic [3071:0] FOLD64 = fold_masks(64);
+  localparam logic [3071:0] FOLD32 = fold_masks(32);
 
   logic [31:0] state;
   logic [31:0] start;
@@ -48,8 +48,8 @@ module tlp_crc32 (
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      next64[j] = ^(fold_in & FOLD64[j]);
-      next32[j] = ^(fold_in & FOLD32[j]);
+      next64[j] = ^(fold_in & FOLD64[96*j +: 96]);
+      next32[j] = ^(fold_in & FOLD32[96*j +: 96]);
     end
   end
 

@@ -850,7 +850,7 @@ module tlp_down_path (
       ltx_ctl  = {3'b011, 1'b0, EOF_A};
     end else begin
       ltx_data = dnf_rd_data[63:0];
-      ltx_ctl  = {dnf_rd_data[71:70], fifo_sof ? fifo_closed : dnf_rd_data[69], dnf_rd_data[68:64]};
+      ltx_ctl  = dnf_rd_valid ? {dnf_rd_data[71:70], fifo_sof ? fifo_closed : dnf_rd_data[69], dnf_rd_data[68:64]} : 8'h00;
     end
   end
 

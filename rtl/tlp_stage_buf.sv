@@ -316,18 +316,20 @@ module tlp_stage_buf #(
     end
   end
 
+  // Bit 4 of a flags word is its closed member, written by index because
+  // Icarus cannot assign a struct member inside an array
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (push && push_slot == 2'(i)) begin
         queue_data[i] <= capture_data;
         queue_flags[i] <= capture_flags;
-        queue_flags[i].closed <= capture_flags.closed | close_event;
+        queue_flags[i][4] <= capture_flags.closed | close_event;
       end else if (queue_shift && i < 2) begin
         queue_data[i] <= queue_data[i+1];
         queue_flags[i] <= queue_flags[i+1];
-        queue_flags[i].closed <= queue_flags[i+1].closed | close_event;
+        queue_flags[i][4] <= queue_flags[i+1][4] | close_event;
       end else begin
-        queue_flags[i].closed <= queue_flags[i].closed | close_event;
+        queue_flags[i][4] <= queue_flags[i][4] | close_event;
       end
     end
   end

@@ -843,7 +843,7 @@ module tlp_up_path (
     end
   end
 
-  assign xbo_ctl  = xbo_word_q[71:64];
+  assign xbo_ctl  = xbo_valid ? xbo_word_q[71:64] : 8'h00;
   assign xbo_data = xbo_word_q[63:0];
 
 endmodule

@@ -27,8 +27,8 @@ step() {
     tail -n 25 "$out/$name.log"
 }
 
-# Specification limits, design description, RTL bench and mutants
-step function signoff run signoff/tlp.toml --only lock,design,bench,mutants -j "$NUM_CORES" --out "$out/function"
+# Specification limits, design description, RTL bench, coverage and mutants
+step function signoff run signoff/tlp.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$out/function"
 
 # FIFO pointer Gray code at every depth
 step formal env FORMAL_WORK="$out/formal" tests/formal/run.sh

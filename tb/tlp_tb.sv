@@ -190,7 +190,7 @@ module tlp_tb;
   end
 
   // Watchdog, in simulated time
-  realtime watchdog_ns = 1500000.0;
+  realtime watchdog_ns = 4000000.0;
 
   initial begin
     wait (clocks_started);

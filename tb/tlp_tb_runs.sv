@@ -225,10 +225,11 @@ package tlp_tb_runs_pkg;
     endtask
 
     // Down traffic: each word through the model, then to the crossbar source.
-    // A pause of gap cycles goes ahead of word gap_word + 1.
-    static task send_down(tb_frame f, int gap_word = -1, int gap = 0);
+    // A pause of gap cycles goes ahead of word gap_word + 1, and one of lead
+    // cycles ahead of word 0.
+    static task send_down(tb_frame f, int gap_word = -1, int gap = 0, int lead = 0);
       for (int i = 0; i < f.size(); i++) begin
-        tb_word w = new(f.data[i], f.ctl[i], (i == gap_word + 1) ? gap : 0);
+        tb_word w = new(f.data[i], f.ctl[i], (i == gap_word + 1) ? gap : (i == 0) ? lead : 0);
         w.id = f.id;
         w.label = f.label;
         model.down_word(w);
@@ -995,6 +996,22 @@ package tlp_tb_runs_pkg;
       end
     endtask
 
+    // rst_ltx_n while a frame whose sof waits at ltx is still arriving on xbi.
+    // The close of the cut frame comes after the reset and must not reach the
+    // ltx side, or the next waiting frame would show closed too early.
+    static task ltx_reset_before_close();
+      send_down(pair_down(0, 300), 40, 300);
+      while (!ltx_valid_level) begin
+        @(ltx_edge);
+      end
+      ltx_cycles(4);
+      down_optional_near_ltx(28);
+      pulse_reset(2, reset_length);
+      send_down(pair_down(1, 300), 40, 200);
+      settle(100);
+      resync_counters("ltx reset before the close", 4);
+    endtask
+
     static task sweep_lrx_reset();
       for (int k = 0; k < 12; k++) begin
         int base = lrx_words;
@@ -1239,6 +1256,7 @@ package tlp_tb_runs_pkg;
 
       xbo_ready_percent = 100;
       sweep_ltx_reset();
+      ltx_reset_before_close();
       sweep_lrx_reset();
       sweep_core_reset();
       traffic_check("after the sweeps", 2000.0);
@@ -1911,9 +1929,52 @@ package tlp_tb_runs_pkg;
       end
       wait_quiet();
 
+      empty_slot_events(p_h);
+      write_after_lookup();
+
       check_counters("tables");
       check_tracker();
       check_hold_registers();
+    endtask
+
+    // Events that find their slot empty leave the stored word alone, also when
+    // firmware has left tag bits in an empty entry
+    static task empty_slot_events(bit [7:0] proxy);
+      int slot_down = pick_slot(0, 255);
+      int slot_up = pick_slot(256, 511);
+      bit [15:0] ox_down = ox_for_slot(proxy, DEV_B, slot_down, 7'h33);
+      bit [15:0] ox_up = ox_for_slot(proxy, DEV_D, slot_up, 7'h34, 1'b1);
+      ahb_write(A_XCHG + 14'(4 * slot_down), {24'hA5C396, K_EMPTY, 1'b1, 5'h15});
+      ahb_write(A_XCHG + 14'(4 * slot_up), {24'h5A3C69, K_EMPTY, 1'b1, 5'h0A});
+      send_down(data_frame(device_address(DEV_B), HOST_H, ox_down, 1'b0, 1, 3));
+      send_down(data_frame(device_address(DEV_B), HOST_H, ox_down, 1'b0, 2, 3));
+      send_up(data_frame(private_address(proxy), private_address(DEV_D), ox_up, 1'b0, 1, 3));
+      send_up(data_frame(private_address(proxy), private_address(DEV_D), ox_up, 1'b0, 2, 3));
+      wait_quiet();
+      check_xchg_slot(slot_down);
+      check_xchg_slot(slot_up);
+      ahb_write(A_XCHG + 14'(4 * slot_down), 32'h0);
+      ahb_write(A_XCHG + 14'(4 * slot_up), 32'h0);
+    endtask
+
+    // A forward entry written in the cycle after a frame's lookup must reach
+    // that frame's decision. Each PLOGI is followed by a frame of the same host
+    // that pauses after word 0, so that it is decided once the assignment has
+    // left the pending bypass. The spacing between the two frames is swept
+    // across the cycles in which the assignment's write can land.
+    static task write_after_lookup();
+      ahb_write(A_POOL + 14'h8, 32'h0000_FFF8);
+      for (int k = 0; k < 12; k++) begin
+        bit [23:0] host = {8'h33, 8'(k), 8'h5A};
+        while (model.fwd0[hash0(host)][7:0] != 0) begin
+          host[7:0]++;
+        end
+        send_down(els_request(ELS_PLOGI, device_address(DEV_B), host, 16'h7100 + 16'(k), 1));
+        check(model.last_reason == FWD && model.last_way == 0, "bench: the PLOGI of the write race does not take way 0");
+        send_down(data_frame(device_address(DEV_B), host, 16'h7180 + 16'(k), 1'b0, 1, 4), 0, 12, k);
+        wait_quiet();
+      end
+      check_proxy_registers();
     endtask
 
     // Cycles until a register bit reaches a value, polled every few cycles
@@ -2101,6 +2162,120 @@ package tlp_tb_runs_pkg;
       end
     endtask
 
+    // Middle frames of an open exchange reset its age, so an exchange with a
+    // frame in every pass never ages out, in either direction
+    static task touch_keeps_exchange();
+      int slot_down = pick_slot(0, 255);
+      int slot_up = pick_slot(256, 511);
+      bit [15:0] ox_down = ox_for_slot(STATIC_H, DEV_C, slot_down, 7'h21);
+      bit [15:0] ox_up = ox_for_slot(STATIC_H, DEV_D, slot_up, 7'h22, 1'b1);
+      ahb_write(A_AGE_LIMIT, 32'h1);
+      ahb_write(A_WALK_INTERVAL, 32'h0);
+      for (int i = 0; i < 16; i++) begin
+        int position = (i == 0) ? 0 : (i == 15) ? 2 : 1;
+        send_down(data_frame(device_address(DEV_C), HOST_H, ox_down, 1'b0, position, 2));
+        send_up(data_frame(private_address(STATIC_H), private_address(DEV_D), ox_up, 1'b0, position, 2));
+        wait_quiet(2000, 0);
+        if (i == 14) begin
+          check_xchg_slot(slot_down);
+          check_xchg_slot(slot_up);
+          check_counters("exchanges kept open by their frames");
+        end
+        cycles(200);
+      end
+      check_xchg_slot(slot_down);
+      check_xchg_slot(slot_up);
+    endtask
+
+    // Every AL_PA of the pool through assignment and release, in four rounds.
+    // In each round a quarter of the proxies keep their PLOGI's exchange open,
+    // a quarter carry down frames and a quarter up frames in every pass, and
+    // the rest are idle and must be released. The roles rotate, so each AL_PA
+    // takes each of them once. The static entries are removed first, while
+    // ENABLE is clear, so that the whole range can be pooled.
+    static task pool_sweep();
+      ahb_write(A_CONTROL, 32'h0);
+      ahb_write(A_FWD0 + 14'(4 * hash0(HOST_H)), 32'h0);
+      ahb_write(A_REV + 14'(4 * STATIC_H), 32'h0);
+      ahb_write(A_CONTROL, 32'h1);
+      wait_status(32'hF, 32'hF, 200, "core up after the static entries were removed");
+      for (int round = 0; round < 4; round++) begin
+        pool_round(round);
+      end
+      for (int k = 0; k < 8; k++) begin
+        ahb_write(A_POOL + 14'(4 * k), (k == 0) ? 32'h0000_0116 : 32'h0);
+      end
+    endtask
+
+    static function int pool_role(int proxy, int round);
+      return (proxy + round) % 4;
+    endfunction
+
+    static task pool_round(int round);
+      bit [7:0] devices[4] = '{DEV_A, DEV_B, DEV_C, DEV_D};
+      bit [7:0] device = devices[round];
+      bit [255:0] pool = ~256'h0;
+      bit [23:0] host_of[256];
+      pool[0] = 1'b0;
+      pool[device] = 1'b0;
+
+      // No pass ends while the proxies are assigned and answered
+      ahb_write(A_AGE_LIMIT, 32'd31);
+      ahb_write(A_WALK_INTERVAL, 32'hFFFF);
+      for (int k = 0; k < 8; k++) begin
+        ahb_write(A_POOL + 14'(4 * k), pool[32 * k +: 32]);
+      end
+
+      // Lowest free AL_PA first, each PLOGI exchange in its own slot
+      for (int i = 0; i < 254; i++) begin
+        bit [23:0] host = {8'h5E, 8'(round), 8'(i)};
+        send_down(els_request(ELS_PLOGI, device_address(device), host, 16'h6A00, 2));
+        check(model.last_reason == FWD, $sformatf("bench: pool round %0d, PLOGI %0d is not assigned", round, i));
+        host_of[model.last_proxy] = host;
+      end
+      wait_quiet();
+      check_proxy_registers();
+      for (int p = 1; p < 256; p++) begin
+        if (pool[p] && pool_role(p, round) != 0) begin
+          send_up(els_reply(ELS_LS_RJT, private_address(8'(p)), private_address(device), 16'h6A00, 16'h0500));
+        end
+      end
+      wait_quiet();
+
+      // Passes of about 2,600 cycles, traffic every 1,600 cycles or so
+      ahb_write(A_WALK_INTERVAL, 32'd4);
+      for (int t = 0; t < 7; t++) begin
+        for (int p = 1; p < 256; p++) begin
+          if (pool[p] && pool_role(p, round) == 1) begin
+            send_down(data_frame(device_address(device), host_of[p], 16'h6B00, 1'b0, 1, 2));
+          end
+          if (pool[p] && pool_role(p, round) == 2) begin
+            send_up(data_frame(private_address(8'(p)), private_address(device), 16'h6B00, 1'b1, 1, 2));
+          end
+        end
+        wait_quiet(8000, 0);
+        cycles(300);
+      end
+      ahb_write(A_WALK_INTERVAL, 32'hFFFF);
+
+      // The idle quarter is free again, the others are still assigned
+      for (int p = 1; p < 256; p++) begin
+        if (pool[p] && pool_role(p, round) == 3) begin
+          model.release_proxy(8'(p));
+        end
+      end
+      check_proxy_registers();
+      check_counters($sformatf("pool round %0d", round));
+      for (int p = 1; p < 256; p += 3) begin
+        check_rev(8'(p));
+      end
+
+      // The open PLOGI exchanges age out, and then every proxy is released
+      ahb_write(A_AGE_LIMIT, 32'd1);
+      ahb_write(A_WALK_INTERVAL, 32'd0);
+      wait_all_released(16 * 512, 1'b1);
+    endtask
+
     static task test_aging();
       power_on_reset();
       bring_up(pool_of('{8'h01, 8'h02, 8'h04, 8'h08}), 5'd1, 16'd0);
@@ -2111,6 +2286,8 @@ package tlp_tb_runs_pkg;
       age_one(5'd1, 16'd0, 1.0, 2.0);
       age_one(5'd0, 16'd0, 1.0, 2.0);
       age_one(5'd1, 16'd1, 1.0, 2.0);
+      touch_keeps_exchange();
+      pool_sweep();
       ahb_write(A_AGE_LIMIT, 32'h1);
       ahb_write(A_WALK_INTERVAL, 32'h0);
       release_races();
