@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place check-floorplan early power-sources clean
+.PHONY: all views synth floorplan place cts grt route eco finish signoff check-floorplan early power-sources clean
 
 all: place
 
@@ -75,6 +75,37 @@ place-gp: floorplan
 place: place-gp
 	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(SDC) flow/config.mk flow/place.mk flow/supply_connect.tcl,\
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+
+cts: place
+	$(call stage,cts,$(RESULTS)/3_place.odb $(SDC) flow/config.mk flow/cts.mk $(CTS_SCRIPTS),\
+		$(ORFS) do-4_1_cts do-4_cts)
+
+ROUTE_SCRIPTS = flow/route_pre.tcl flow/route_post.tcl
+
+grt: cts
+	$(call stage,grt,$(RESULTS)/4_cts.odb $(SDC) flow/config.mk flow/route.mk $(ROUTE_SCRIPTS),\
+		$(ORFS) do-5_1_grt)
+
+# The detailed route is kept as 5_2_route_drt.odb, which the ECO stage reads
+# and writes again as 5_2_route.odb, so that each stage has its own input
+route: grt
+	$(call stage,route,$(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk,\
+		$(ORFS) do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb)
+
+eco: route
+	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb flow/eco.tcl,\
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
+
+# Fill cells, metal fill, final report and GDS
+finish: eco
+	$(call stage,finish,$(RESULTS)/5_2_route.odb flow/config.mk flow/finish.mk,\
+		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+
+# Sign-off of the final layout and the project's own checks
+signoff: finish
+	scripts/signoff.sh
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place

@@ -29,3 +29,13 @@ foreach {from to} {clk_lrx clk_core clk_core clk_lrx clk_ltx clk_core clk_core c
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# Scan paths out of lockup latches, bounded as in the functional mode. The
+# latches exist once the chains are stitched after global placement. Under
+# clk_scan the shift paths keep their hold checks, so the flow repairs them.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    set functional_clocks [get_clocks {clk_core clk_lrx clk_ltx}]
+    set_max_delay 12.5 -ignore_clock_latency -from $lockup_latches -to $functional_clocks
+    set_false_path -hold -from $lockup_latches -to $functional_clocks
+}

@@ -117,6 +117,10 @@ receiver discards a frame that is interrupted by a sof.
 being cleared, while ``ENABLE`` is clear, and while the down pipeline is
 full. ``xbo_valid`` is low while ``rst_core_n`` is asserted.
 
+``xbo_ctl`` and ``ltx_ctl`` are zero in every cycle in which their port
+offers no word, so neither is ever unknown after reset. The data buses carry
+no such guarantee.
+
 Receive side of the loop
 ========================
 

@@ -33,3 +33,6 @@ export MIN_CLK_ROUTING_LAYER = met3
 include flow/synth.mk
 include flow/floorplan.mk
 include flow/place.mk
+include flow/cts.mk
+include flow/route.mk
+include flow/finish.mk
