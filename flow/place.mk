@@ -1,10 +1,11 @@
 # Placement
 
-# Cells fill about a fifth of the rows, so a moderate target density keeps them
-# near their SRAMs without crowding the channel mouths. Routability-driven
-# placement is off: with the SRAM channels it inflates cells and packs the rest
-# too densely.
-export PLACE_DENSITY = 0.50
+# Cells fill about a fifth of the rows. At a target density of 0.50 the logic
+# of the west band packed around x 750 to 1,500 um, where every net to the
+# central row and the east passes, and global routing overflowed there
+# (run r08), so the target is lowered. Routability-driven placement is off:
+# with the SRAM channels it inflates cells and packs the rest too densely.
+export PLACE_DENSITY = 0.38
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Port buffers of a plain buf_4. Left to choose, the flow takes a delay cell,

@@ -30,6 +30,9 @@ step() {
 # Specification limits, design description, RTL bench, coverage and mutants
 step function signoff run signoff/tlp.toml --only lock,design,bench,coverage,mutants -j "$NUM_CORES" --out "$out/function"
 
+# No unknown control output after reset, in Icarus
+step xcheck scripts/xcheck.sh
+
 # FIFO pointer Gray code at every depth
 step formal env FORMAL_WORK="$out/formal" tests/formal/run.sh
 

@@ -1,0 +1,14 @@
+# Finishing
+
+# Metal density fill
+export USE_FILL = 1
+
+# The SRAM layouts from the kit, merged into the block's GDS
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_SMALL).gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_LARGE).gds
+
+# The flow's own IR analysis is left out. The block's VDD grid reaches the SRAM
+# rings only through the chip grid on met5, so it cannot be solved alone, and
+# sign-off analyses the grid with the chip's feed points.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

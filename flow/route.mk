@@ -1,0 +1,10 @@
+# Routing
+
+# Layer adjustments, conb_1 padding and antenna repair are in the hooks.
+# Signals stay on met1 to met4 (flow/config.mk).
+export PRE_GLOBAL_ROUTE_TCL = flow/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
+
+# The SRAM pins carry the antenna gate area of the run-time LEF copies, so the
+# router's own repair after detailed routing sees them too
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
