@@ -95,7 +95,7 @@ route: grt
 		$(ORFS) do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb)
 
 eco: route
-	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb flow/eco.tcl,\
+	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb flow/eco.tcl flow/route.mk,\
 		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
 
 # Fill cells, metal fill, final report and GDS

@@ -15,13 +15,17 @@ if {$spef_dir ne "" && [file exists $spef_dir/ss.spef] && [file exists $spef_dir
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+# The timer gives slack in seconds
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts "eco: before, setup [format %.3f $setup_before] ns, hold [format %.3f $hold_before] ns"
 
-# Repair only what misses. The routed database is written unchanged otherwise.
+# Repair only what misses, and only where the stage is switched on
+# (TLP_ECO_REPAIR, flow/route.mk). The routed database is written unchanged
+# otherwise.
 set margin [expr {[info exists ::env(TLP_ECO_MARGIN)] ? $::env(TLP_ECO_MARGIN) : 0.0}]
-if {$setup_before < $margin || $hold_before < $margin} {
+set repair [expr {[info exists ::env(TLP_ECO_REPAIR)] && $::env(TLP_ECO_REPAIR)}]
+if {$repair && ($setup_before < $margin || $hold_before < $margin)} {
     set_dont_use $::env(DONT_USE_CELLS)
     set placed {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -71,9 +75,11 @@ if {$setup_before < $margin || $hold_before < $margin} {
     global_connect
 
     estimate_parasitics -global_routing
-    puts "eco: after (global route estimate), setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
-} else {
+    puts "eco: after (global route estimate), setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+} elseif {$repair} {
     puts "eco: nothing to repair"
+} else {
+    puts "eco: repair switched off, database unchanged"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

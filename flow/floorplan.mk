@@ -1,8 +1,9 @@
-# Floorplan: the provisional core of 4950 um by 1100 um, rounded up to whole
-# sites (0.46 um) and rows (2.72 um), in a die 5.52 um and 5.44 um larger on
-# each side
-export CORE_AREA = 5.52 5.44 4955.58 1107.04
-export DIE_AREA = 0 0 4961.10 1112.48
+# Floorplan: a core of 11,171 sites (0.46 um) by 420 rows (2.72 um), 5,138.66
+# um by 1,142.40 um, which the first pass's cell area after the clock tree
+# fills to 46% at 4.5:1 (runs r07 and r09), in a die 5.52 um and 5.44 um
+# larger on each side
+export CORE_AREA = 5.52 5.44 5144.18 1147.84
+export DIE_AREA = 0 0 5149.70 1153.28
 
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

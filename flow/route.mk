@@ -8,3 +8,7 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 # The SRAM pins carry the antenna gate area of the run-time LEF copies, so the
 # router's own repair after detailed routing sees them too
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Timing ECO on the routed database (flow/eco.tcl). Off until its incremental
+# reroute has been tried on this design: the stage then only reports.
+export TLP_ECO_REPAIR = 0

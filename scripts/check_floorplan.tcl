@@ -59,11 +59,11 @@ set core_right [um [$core xMax]]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 
-# Outline: 4950 um by 1100 um, rounded up to whole sites and rows
+# Outline: 11,171 sites by 420 rows
 set width [expr {$core_right - $core_left}]
 set height [expr {$core_top - $core_bottom}]
-expect {$width >= 4950 && $width < 4950.46} "core width [format %.2f $width] um"
-expect {$height >= 1100 && $height < 1102.72} "core height [format %.2f $height] um"
+expect {abs($width - 5138.66) < 0.01} "core width [format %.2f $width] um"
+expect {abs($height - 1142.40) < 0.01} "core height [format %.2f $height] um"
 
 # Utilization: standard cells, taps and SRAMs over the core, at most 46%
 set cell_area 0
@@ -119,7 +119,7 @@ foreach {wrapper orientation} $row {
     set centre_offset [expr {($y1 + $y2) / 2 - ($core_bottom + $core_top) / 2}]
     expect {abs($centre_offset) <= 7} "$wrapper at mid-height ([format %+.2f $centre_offset] um)"
     if {$previous_right eq ""} {
-        expect {[near [expr {$x1 - $core_left}] 1240 0.5]} "$wrapper starts the central row at [format %.2f [expr {$x1 - $core_left}]] um"
+        expect {[near [expr {$x1 - $core_left}] 1428 0.5]} "$wrapper starts the central row at [format %.2f [expr {$x1 - $core_left}]] um"
     } else {
         expect {[near [expr {$x1 - $previous_right}] 60 0.5]} "$wrapper [format %.2f [expr {$x1 - $previous_right}]] um after the previous SRAM"
     }

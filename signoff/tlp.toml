@@ -2,6 +2,10 @@
 include = ["signoff/tlp.limits.toml", "signoff/tlp.sources.toml"]
 design = "design.json"
 
+# A flat block of 65,000 cells and eight SRAMs: every tool gets three times
+# its usual time
+patience = 3
+
 # The stage whose database the layout checks read: the final one, or the placed
 # one (-D stage=3_place) for the checks that need no routing
 [vars]
