@@ -11,13 +11,16 @@ specification, and the floorplan, grid and clocks in the physical plan.
 Placement
 =========
 
-Each copy is a strip of about 4.96 mm by 1.11 mm, a core of 4,950 um by
-1,100 um with a margin of about 5.5 um on each side. The abstract LEF
-gives the exact outline, which is final at RTL freeze. It is placed in R0,
-north edge to the crossbar, south edge to the loop logic. The AHB, clock,
-reset and scan pins are on the west edge, between about 400 um and 700 um
-from the bottom of the core, so the AHB fabric and the clock and test
-distribution reach the copies from the west.
+Each copy is a strip of 5,149.70 um by 1,153.28 um, a core of 5,138.66 um
+by 1,142.40 um with a margin of 5.52 um on the east and west sides and
+5.44 um on the north and south. The outline was fixed at RTL freeze, and
+the abstract LEF gives it exactly. The block is placed in R0, north edge to
+the crossbar, south edge to the loop logic. The AHB, clock, reset and scan
+pins are on the west edge, between about 458 um and 684 um from the bottom
+of the core, so the AHB fabric and the clock and test distribution reach
+the copies from the west. The loop pins take x 640 um to 1,900 um of the
+south edge, and the crossbar pins lie over the central row, east of about
+x 1,530 um on the north edge (the physical plan, section Pins).
 
 The block routes on met1 to met4 and obstructs those layers over its whole
 area. Chip signals can cross it only on met5, between the power straps.
@@ -72,12 +75,15 @@ Clocks and resets
 
 The loop clocks are asynchronous to each other and to ``clk_core``. Hold
 uncertainty is 50 ps on every clock, and the jitter of each clock at our
-pins must fit within these figures. Inside the block ``clk_core`` reaches
-its registers up to 3.8 ns after the pin and the loop clocks up to 3.0 ns.
-The Liberty views carry these latencies. The port budgets count from the
-mean clock arrival at our port registers, so the crossbar's and the AHB
-master's clocks should be balanced against that arrival, not against our
-clock pin.
+pins must fit within these figures. The targets for the insertion delay
+inside the block are 3.8 ns for ``clk_core`` and 3.0 ns for the loop
+clocks. They are not met yet. On the first pass, at ss with placement
+parasitics, ``clk_core`` reached its registers 4.5 to 5.9 ns after the pin
+and ``clk_lrx`` up to 3.4 ns (the physical plan, section Clock insertion).
+The Liberty views carry the latencies of the final layout. The port budgets
+count from the mean clock arrival at our port registers, so the crossbar's
+and the AHB master's clocks should be balanced against that arrival, not
+against our clock pin.
 
 The three resets (``rst_core_n``, ``rst_lrx_n``, ``rst_ltx_n``) are active
 low. They may assert at any time and independently, and each release is
@@ -143,7 +149,10 @@ way.
 Hand-off views
 ==============
 
-Make builds these from the routed database.
+Make builds these from the final database, which is the routed design after
+the ECO stage, fill cells and metal density fill. ``make signoff`` then runs
+sign-off on it in both modes at every corner, together with the project's
+own checks.
 
 .. list-table::
    :header-rows: 1

@@ -4,18 +4,20 @@ Erlangen-TLP physical plan
 
 Erlangen-TLP is hardened flat in sky130hd as a long strip in the switch's
 port row, with the crossbar along its north edge and the port's loop logic
-along its south edge. The provisional core is 4,950 um by 1,100 um (4.5:1).
-Eight SRAMs take 37% of it. The three lookup tables sit in the west next to
-the AHB slave and the proxy manager, and the exchange tracker and the four
-staging SRAMs form one row along the middle. The down pipeline runs in the
+along its south edge. The core is 5,138.66 um by 1,142.40 um (4.5:1), and
+the die adds 5.52 um on the east and west sides and 5.44 um on the north
+and south, for 5,149.70 um by 1,153.28 um. Eight SRAMs take 34% of the
+core. The three lookup tables sit in the west next to the AHB slave and the
+proxy manager, and the exchange tracker and the four staging SRAMs form one
+row along the middle. The down pipeline runs in the
 band north of that row and the up pipeline in the band south of it. Each
 staging buffer is written from one band and read into the other, so a word
 crosses the row inside an SRAM and no 64-bit bus has to go around a macro.
 
 Coordinates are in micrometres from the lower-left corner of the core. The
-rows are 2.72 um high and the sites 0.46 um wide, so in practice the core is
-404 rows (1,098.9 um) by 4,949.6 um, and the floorplan script moves every
-SRAM to the next site.
+core is 420 rows of 2.72 um by 11,171 sites of 0.46 um, and the floorplan
+script moves every SRAM to the next site. The outline was resized at RTL
+freeze (see `Area`_).
 
 
 Floorplan
@@ -32,25 +34,26 @@ Regions
      - y
      - contents
    * - west region
-     - 0 to 1,180
-     - 0 to 1,098.9
+     - 0 to 1,428
+     - 0 to 1,142.4
      - ``u_fwd_way0`` and ``u_fwd_way1`` on the north edge, ``u_rev`` on
-       the south edge, and between them the 304 um west band with the AHB
+       the south edge, and between them the 347 um west band with the AHB
        slave, registers, counters, proxy manager and the tracker's
        sequencer. Both elastic FIFOs and the loop-side registers lie east
-       of ``u_rev``.
+       of ``u_rev``. The 368 um gap between ``u_fwd_way1`` and the row
+       carries the west band's traffic to both bands.
    * - central row
-     - 1,240 to 4,895.8
-     - 337.8 to 754.4
+     - 1,428.3 to 5,083.9
+     - 365.4 to 782.0
      - ``u_xchg``, ``u_dn_stage_hi``, ``u_dn_stage_lo``,
        ``u_up_stage_hi``, ``u_up_stage_lo``
    * - north band
-     - 1,180 to 4,950
-     - 754.4 to 1,098.9
+     - 1,428 to 5,138.7
+     - 782.0 to 1,142.4
      - down path, up staging read side, ``xbo`` registers
    * - south band
-     - 1,180 to 4,950
-     - 0 to 337.8
+     - 1,428 to 5,138.7
+     - 0 to 365.4
      - up path to the up staging write side, down staging read side back
        to the down FIFO
 
@@ -76,13 +79,13 @@ reads each port.
      - port 1 data faces
    * - ``u_fwd_way0``
      - sky130_sram_1kbyte_1rw1r_32x256_8
-     - 40.0, 701.4
+     - 40.0, 744.9
      - R0
      - south (west band)
      - north (unused)
    * - ``u_fwd_way1``
      - sky130_sram_1kbyte_1rw1r_32x256_8
-     - 580.1, 701.4
+     - 580.1, 744.9
      - R0
      - south (west band)
      - north (unused)
@@ -94,31 +97,31 @@ reads each port.
      - south (unused)
    * - ``u_xchg``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 1,240.2, 337.8
+     - 1,428.3, 365.4
      - R0
      - south
      - north
    * - ``u_dn_stage_hi``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 1,983.5, 337.8
+     - 2,171.2, 365.4
      - MX
      - north (written by the down path)
      - south (read toward the down FIFO)
    * - ``u_dn_stage_lo``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 2,726.4, 337.8
+     - 2,914.6, 365.4
      - MX
      - north
      - south
    * - ``u_up_stage_hi``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 3,469.3, 337.8
+     - 3,657.5, 365.4
      - R0
      - south (written by the up path)
      - north (read toward ``xbo``)
    * - ``u_up_stage_lo``
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - 4,212.7, 337.8
+     - 4,400.8, 365.4
      - R0
      - south
      - north
@@ -126,14 +129,14 @@ reads each port.
 The table SRAMs use port 0 only, so all three face the west band, where the
 lookups, the proxy manager and the AHB reach them. They stand flush with the
 north and south edges, so no sliver of row too short for a tap is left
-between a macro and the edge. ``u_xchg`` is in R0. Its sequencer sits at
-the mouth of the west band, next to the macro's west end with the port 0
-address and selects.
+between a macro and the edge. ``u_xchg`` is in R0. Its sequencer sits next
+to the macro's west end, with the port 0 address and selects, on the east
+side of the gap that leads to the west band.
 
 The row is not exactly at mid-height. Its top edge, which carries the pins
 of the north-facing ports, is set 0.8 um above a multiple of 6.9 um (the
 global routing cell, 15 met2 pitches), so the cells along it are not cut
-into thin slivers. That puts the row about 3 um below the middle.
+into thin slivers. That puts the row about 2.5 um above the middle.
 
 Read data leaves a macro after the falling edge and must be registered at
 the next rising edge. A ``dout`` pin may drive at most 27.6 fF. With the
@@ -189,8 +192,8 @@ macro. The other interfaces are spread evenly over their span.
    * - west
      - AHB, clocks, resets, scan
      - 112
-     - within the west band, with the clocks in its middle, where the
-       clock trunk starts
+     - centred on the west band, y 458 to 684, with the clock pins near
+       y 500 beside their clock muxes
      - 2.04 um (3 met3 tracks)
 
 Channels and blockages
@@ -207,6 +210,11 @@ Channels and blockages
      - 40 um
      - port 0 address and selects of those two macros
      - no
+   * - between ``u_fwd_way1`` and the central row
+     - 368 um, x 1,060 to 1,428
+     - the west band's north-south traffic, the clock trunk's east end,
+       port 0 address and selects of ``u_xchg``
+     - no
    * - between ``u_fwd_way0`` and ``u_fwd_way1``
      - 60 um
      - port 0 address and selects of ``u_fwd_way1``
@@ -217,7 +225,7 @@ Channels and blockages
        selects and ``clk0`` of the macro to the east
      - yes
    * - east strip, beside ``u_up_stage_lo``
-     - 53.8 um
+     - 54.7 um
      - port 1 address and select of ``u_up_stage_lo``
      - no
 
@@ -226,6 +234,14 @@ cell is placed. The soft blockages stop the placer from filling the
 channels with logic, which would make global routing overflow at their
 mouths, and still take repair buffers. Signals route on met1 to met4. Met5
 is left to the chip grid.
+
+The gap east of the tables is wide on purpose. Every net between the west
+band and the bands east of it passes there, north-south as well as
+east-west. With the row starting at x 1,240 the gap was 180 um, and global
+routing overflowed by about 14,000, mostly at x 1,250 to 1,500 and
+y 400 to 800 (runs r08 and r09). The row now starts at x 1,428 with its
+60 um spacing kept, which widens the gap to 368 um and still leaves 54.7 um
+east of the row for the last port 1 address pins.
 
 
 Power grid
@@ -371,20 +387,19 @@ Clocks
      - insertion
      - skew
    * - ``clk_core``
-     - clock mux at the pin, trunk east through the west band, split at
-       x 1,200 into a north-band and a south-band trunk, leaf trees from
-       taps along them
+     - clock mux beside its west pin, two trunk buffers along the west
+       band at about x 600 and 1,180, H-tree from the second
      - west region, both bands, every SRAM port
      - 3.8 ns
      - 0.6 ns
    * - ``clk_lrx``
-     - clock mux at the pin, short trunk through the west band into the
-       south-west
+     - clock mux beside its west pin, one trunk buffer at about x 700,
+       y 300 in the south-west, tree from there
      - ``lrx`` registers, frame filter, credit balance, up FIFO write side
      - 3.0 ns
      - 0.5 ns
    * - ``clk_ltx``
-     - as ``clk_lrx``
+     - as ``clk_lrx``, trunk buffer at about x 700, y 280
      - down FIFO read side, ``ltx`` registers
      - 3.0 ns
      - 0.5 ns
@@ -394,29 +409,97 @@ Clocks
      -
      -
 
-``clk_core`` enters in the middle of the west edge. Its farthest sink, at
-the east end of the north band, is 1.2 mm along the west trunk, 0.38 mm up
-into the band and 3.75 mm along the band, or about 5.3 mm of route. A
-buffered trunk at ss costs about 0.5 ns/mm, so the trunk alone takes about
-2.5 ns of the 3.8 ns (see `Clock insertion`_). We therefore lay the trunk
-out ourselves, on met3 east-west and met4 north-south with double spacing,
-driven by sky130_fd_sc_hd__clkbuf_16 about every millimetre, and let the
-tree builder make only the leaves. Wider trunk wires would not help here,
-because at that spacing a buffer's delay is set by the wire's capacitance,
-not its resistance.
+Each clock mux (``u_clk_core_mux/u_cell`` and the two loop ones, a
+sky130_fd_sc_hd__mux2_4) is placed eight sites in from the west edge, level
+with its clock pin, and fixed before the tree is built. Left to the placer,
+the muxes ended up as far as 2.7 mm east, and since the tree builder skips
+a net with a single sink, each clock port then drove that whole distance
+unbuffered. From the mux, each clock runs through trunk buffers
+(sky130_fd_sc_hd__clkbuf_16) that the clock tree script places and fixes.
+``clk_core`` gets two, along the west band at about x 600 and x 1,180, and
+each loop clock gets one at about x 700 in the south-west, where all the
+loop sinks lie. The tree builder sees each trunk net as a net with one sink
+and builds its tree from the last trunk net.
 
-Each SRAM port takes its clock from the band that its data pins face, so
-the staging write and read paths and the capture flops in front of every
-``dout`` share a band trunk with their launching or capturing flops. The
-skew target makes the tree delay the sinks near the root by about 2 ns to
-match the far end. That delay is clock path that launch and capture do not
-share, and with the 5% derates it costs about 0.3 ns of hold between the
-west region and the far bands. The loop clock sinks all lie in the
-south-west, within about 1.9 mm of the west edge, so the loop trees are
-short and keep about 0.7 ns of their 3.0 ns.
+Below the trunk the tree builder makes an H-tree. Sinks are grouped into
+leaf clusters of up to 20 within 100 um, only clkbuf_16 is used, and the
+root net gets a non-default routing rule. Clock nets route on met3 and
+met4. The north-band and south-band trunks split at x 1,200 that we first
+planned are not built, and the H-tree from x 1,180 takes their place.
+
+After the tree the constraints are read again with ``clock_tree_built``
+set, so every clock is propagated and the port budgets count from the mean
+arrival at the port registers. Only then is timing repaired, with a setup
+margin of 0.05 ns and a hold margin of 0.10 ns. The hold margin covers the
+gap between the flow's parasitic estimate and extracted timing at the fast
+corner.
+
+The insertion targets are not met yet. On the first pass, at ss with
+placement parasitics, ``clk_core`` reached its sinks after 4.5 to 5.9 ns
+against 3.8 ns, a spread of 1.45 ns against 0.6 ns of skew, and
+``clk_lrx`` after up to 3.4 ns against 3.0 ns (see `Clock insertion`_).
+These targets are open. ``clk_ltx`` stayed inside its 3.0 ns with 2.9 ns.
 
 Clock gates (``tlp_clock_gate`` around sky130_fd_sc_hd__sdlclkp) sit at the
 leaves, for example one for each FIFO row.
+
+
+Placement and routing
+=====================
+
+Standard cells fill less than a fifth of the rows, and the logic of the
+west band drives nets to every part of the strip. The flow settings below
+keep that logic spread out and leave routing room where its nets leave the
+west region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - settings
+   * - placement
+     - Target density 0.38. Routability-driven placement is off, because
+       with the SRAM channels it inflates the cells and packs the rest too
+       densely. Port buffers are sky130_fd_sc_hd__buf_4. Scan chains are
+       stitched after global placement.
+   * - clock tree
+     - Clock muxes and trunk buffers fixed, H-tree, constraints read again,
+       repair as in `Clocks`_.
+   * - global routing
+     - Signals on met1 to met4. Capacity held back per layer is 0.30 on
+       met1 (mostly rails and cell pins), 0.20 on met2, 0.20 on met3 and
+       0.15 on met4. Antennas are repaired on the global routes with a 30%
+       margin on the ratio, which leaves room for the detailed router's
+       detours.
+   * - detailed routing
+     - The router repairs antennas again, up to five iterations. The SRAM
+       input pins carry a gate area in the flow's copies of their LEF, so
+       the nets into them are protected too.
+   * - ECO
+     - A script on the routed database extracts parasitics (or reads
+       sign-off's own SPEF where a sign-off run has left it), reports the
+       worst setup and hold slack, and repairs hold, then setup, only if
+       either misses. Otherwise it writes the database unchanged. Repair is
+       switched off for now (``TLP_ECO_REPAIR`` in the routing settings),
+       because its incremental reroute has not been tried on this design,
+       so the stage only reports.
+   * - finishing
+     - Fill cells, metal density fill, and GDS with the kit's SRAM layouts
+       merged.
+
+At a target density of 0.50 the placer packed the proxy manager, the AHB
+slave and the table logic around x 750 to 1,500, through which every net to
+the central row and the east passes, and global routing overflowed there.
+Larger reserves on met1 and met2 (0.45 and 0.30) made it worse (run r08).
+The lower density and the wider gap east of the tables (see `Channels and
+blockages`_) are the fix.
+
+``make signoff`` builds the block through the ECO stage and finishing, runs
+sign-off on the final layout in both modes at every corner, and then runs
+the project's own checks: the scan shift simulation, the four-state check
+after reset, the proof behind the shift-mode false paths, clock insertion,
+skew and slew at each corner and mode, hold buffers by cause, and
+utilization.
 
 
 Scan
@@ -445,50 +528,66 @@ inactive while ``scan_en`` is high.
 Main sizes and margins
 ======================
 
-The SRAM sizes are the kit's LEF sizes. The tap count comes from a trial
-floorplan with the SRAMs at the positions above, their 10 um keep-outs and
-the platform's tap rule (14 um). Everything else here is hand arithmetic
-from the kit's LEF and Liberty data. A figure that rests on the SRAMs'
-typical-only model is an estimate, and so is every cell count until the
-first synthesis.
+The SRAM sizes are the kit's LEF sizes. The cell and tap areas behind the
+outline were measured by the project's utilization script on the first
+pass's database after the clock tree. Everything else here is hand
+arithmetic from the kit's LEF and Liberty data. A figure that rests on the
+SRAMs' typical-only model is an estimate.
 
 Area
 ----
+
+The outline was resized at RTL freeze so that standard cells, taps and
+SRAMs fill 46% of the core. The first pass ran on the provisional core of
+4,950 um by 1,100 um (4,950.06 by 1,101.60 um in whole sites and rows), and
+after the clock tree it filled 49.37% of it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - arithmetic
-     - mm2
-   * - 3 x sky130_sram_1kbyte_1rw1r_32x256_8
-     - 3 x 479.78 x 397.50 um
+     - first pass, provisional core (mm2)
+     - resized core (mm2)
+   * - 3 x sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.50 um
      - 0.5721
-   * - 5 x sky130_sram_2kbyte_1rw1r_32x512_8
-     - 5 x 683.10 x 416.54 um
+     - 0.5721
+   * - 5 x sky130_sram_2kbyte_1rw1r_32x512_8, 683.10 x 416.54 um
      - 1.4227
-   * - taps
-     - 43,907 x 0.46 x 2.72 um
-     - 0.0549
-   * - standard cells
-     - what 46% leaves: 0.46 x 5.4390 - 1.9948 - 0.0549
-     - 0.4522
+     - 1.4227
+   * - standard cells, clock and hold buffers included
+     - 0.6420
+     - 0.6420
+   * - taps, 1.68% of the row area
+     - 0.0553 (44,214 taps)
+     - about 0.0623 (about 49,800 taps)
+   * - used
+     - 2.6921
+     - 2.6991
    * - core
-     - 4,949.6 x 1,098.9 um
-     - 5.4390
+     - 5.4530
+     - 5.8704 (5,138.66 x 1,142.40 um)
+   * - utilization
+     - 49.37%
+     - 45.98%
 
-The cell allowance is 12.2 um2 for each of the 37,000 expected instances,
-for example 7,000 scan flops at about 28 um2 and 30,000 other cells at about
-8.5 um2. Hold buffers may take 8% of it, 0.036 mm2, which is about 3,600
-sky130_fd_sc_hd__dlygate4sd3_1. At RTL freeze the outline is resized so that
-cells, taps and SRAMs fill 46% of the core on the routed design of the
-first full pass. If the outline changes length, the row keeps its 60 um
-spacing and the east edge stays about 54 um beyond its end.
+The taps grow with the row area, which is the core less the 2.160 mm2 that
+the SRAMs and their keep-outs cut out. For 46% the core must therefore be
+(0.6420 + 1.9948 - 0.0168 x 2.160) / (0.46 - 0.0168) = 5.868 mm2. At 4.5:1
+that is 5,138.5 um by 1,141.9 um, which rounds up to 11,171 sites and 420
+rows. The 45.98% holds before routing. Antenna repair and any ECO add cells,
+and the routed figure is in the run table.
 
-The row itself is 5 x 683.1 + 4 x 60 = 3,655.5 um long, so it ends at
-x 4,895.8 when it starts at 1,240.2 (the next site). The two bands share
-1,098.9 - 416.5 = 682.4 um, 337.8 um in the south and 344.5 um in the
-north, and the west band is 1,098.9 - 2 x 397.5 = 303.9 um high.
+Hold buffers may take 8% of the standard-cell area, about 0.051 mm2 or
+5,100 sky130_fd_sc_hd__dlygate4sd3_1 of 10.0 um2. The first pass inserted
+882 of them (1.38%), with placement parasitics.
+
+The row is 5 x 683.1 + 4 x 60 = 3,655.5 um long. It starts at 1,428.3 (the
+next site after 1,428), and with each macro moved to the next site it ends
+at 5,083.9, 54.7 um from the east edge. The two bands share 1,142.4 - 416.5
+= 725.9 um. The row's top edge lands at 782.0, so the south band is
+365.4 um and the north band 360.4 um high. The west band is 1,142.4 - 2 x
+397.5 = 347.4 um high, and ``u_fwd_way1`` ends at 580.1 + 479.8 = 1,059.8,
+368.5 um west of the row.
 
 Staging and credits
 -------------------
@@ -640,7 +739,7 @@ cycles. Here they are mapped onto the floorplan.
      - north band, under the ``xbi_`` pins
      - 1
    * - forward table read
-     - ``u_fwd_way0`` and ``u_fwd_way1`` port 0, about 1.2 mm west
+     - ``u_fwd_way0`` and ``u_fwd_way1`` port 0, about 1.4 mm west
      - 2
    * - decision (word 3 of a back-to-back frame)
      - north band
@@ -722,9 +821,9 @@ wire itself takes about 0.1 ns, so even twice the typical delay at ss
 would leave over 4 ns. The limit on the read path is the 150 um of the
 ``dout`` load, not time.
 
-The longest ordinary wires are the forward table address (about 1.2 mm from
+The longest ordinary wires are the forward table address (about 1.4 mm from
 the down path to the macros' west edges) and the down staging read data on
-its way to the down FIFO (up to 2.8 mm along the south band). At about
+its way to the down FIFO (up to 3.0 mm along the south band). At about
 0.5 ns/mm each fits its own cycle with over 8 ns to spare.
 
 Pin budget
@@ -741,63 +840,70 @@ Pin budget
      - pitch
      - span used
    * - north
-     - 4,950 um
+     - 5,139 um
      - met2, 0.46 um
-     - 10,760
+     - 11,171
      - 148
      - 5.8 to 53.7 um
      - 1,737 um (see `Pins`_)
    * - south
-     - 4,950 um
+     - 5,139 um
      - met2, 0.46 um
-     - 10,760
+     - 11,171
      - 148
      - 8.6 um
      - 1,260 um (x 640 to 1,900)
    * - west
-     - 1,100 um
+     - 1,142 um
      - met3, 0.68 um
-     - 1,616
+     - 1,680
      - 112
      - 2.04 um
-     - 226 um of the 304 um band
+     - 226 um of the 347 um band
 
-The north pins take 1.4% of their edge's tracks, the west pins 7%. The
+The north pins take 1.3% of their edge's tracks, the west pins 6.7%. The
 tightest spot is the ``xbi_data`` pins over the ``din0`` pins, about 12
 met2 tracks apart on average. The west band is what limits the west edge.
 
 Clock insertion
 ---------------
 
-The trunk figure uses sky130_fd_sc_hd__clkbuf_16 at ss driving about 1 mm of
-met4 (0.47 ns/mm with the platform's wire RC), and the leaves use two levels
-of sky130_fd_sc_hd__clkbuf_8.
+We first planned designed band trunks, with an estimate of 3.7 ns to the
+farthest ``clk_core`` sink over about 5.3 mm of route. The flow now builds
+the trunk only to x 1,180 and leaves the rest to the tree builder. On the
+first pass (run r08, the provisional outline, ss, placement parasitics,
+derates on) the trees reached their sinks as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - route
-     - ns at ss
-   * - clock mux (sky130_fd_sc_hd__mux2_4) at the pin
-     -
-     - 0.45
-   * - west trunk to the split at x 1,200
-     - 1.2 mm
-     - 0.56
-   * - into the north band
-     - 0.38 mm
-     - 0.18
-   * - band trunk to the east end
-     - 3.75 mm
-     - 1.76
-   * - leaf tree, two levels
-     -
-     - 0.75
-   * - farthest ``clk_core`` sink
-     - 5.33 mm
-     - 3.70
+   * - tree
+     - insertion target (ns)
+     - first pass, earliest to latest sink (ns)
+   * - ``clk_core``
+     - 3.8
+     - 4.47 to 5.92
+   * - ``clk_lrx``
+     - 3.0
+     - 2.88 to 3.40
+   * - ``clk_ltx``
+     - 3.0
+     - 2.52 to 2.89
 
-That leaves 0.1 ns of the 3.8 ns target, so the trunk cannot be left to the
-tree builder. The loop trees reach their farthest sink over about 2.3 mm, in
-about 0.45 + 1.1 + 0.75 = 2.3 ns, against 3.0 ns.
+The clock mux and the two trunk buffers over 1.2 mm take about 1 ns of the
+``clk_core`` figure (0.45 ns for the mux2_4 and 0.47 ns/mm for clkbuf_16 on
+met4 at ss). The rest is the H-tree below the trunk, about eight levels of
+about 0.45 ns over sinks that span the whole strip. The SRAM clock pins are
+on a macro tree of their own, which the tree builder then delays with delay
+buffers to match the registers, with a detour through x 1,950 for the west
+SRAMs.
+
+To meet 3.8 ns the tree below the trunk must take about 2.8 ns, which needs
+fewer, stronger levels. The 8,075 ``clk_core`` sinks of the first pass form
+about 400 leaf clusters of 20. A tree that branches four ways at each level
+reaches them in five levels (4^5 = 1,024), where the present two-way tree
+takes eight. At about 0.5 ns a level, with stronger drive on the longer
+branches, that comes to about 3.5 ns with the mux and trunk, an estimate.
+The SRAM clock pins must also sit on the register tree, so that no separate
+macro tree has to be delayed to match it. ``clk_lrx`` misses by about one
+level and needs the same change.
