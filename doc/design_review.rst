@@ -94,8 +94,9 @@ proof or flow run that covers it. Run records are in ``runs/``.
        out of utilization.
      - medium
      - Core 4,950 by 1,100 um, row ending 55 um from the east edge, taps
-       counted.
-     - CI floorplan check (row end 54.3 um, utilization pending); run r03
+       counted. At RTL freeze the core became 5,138.66 by 1,142.40 um with
+       the row from 1,428 um, still ending about 55 um from the east edge.
+     - CI floorplan check (row end and utilization); runs r03 and r09
    * - R11
      - A chain that starts and ends in a loop tree breaks port skew and
        ``scan_out`` hold.

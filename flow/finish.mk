@@ -12,3 +12,6 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SR
 # sign-off analyses the grid with the chip's feed points.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# As in routing (flow/route.mk)
+export SKIP_REPORT_METRICS = 1

@@ -12,3 +12,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Timing ECO on the routed database (flow/eco.tcl). Off until its incremental
 # reroute has been tried on this design: the stage then only reports.
 export TLP_ECO_REPAIR = 0
+
+# The stage reports are left out. With port delays that follow the clock
+# arrivals (-reference_pin), and scan_en selecting the clocks ahead of those
+# pins, the report's path search does not end.
+export SKIP_REPORT_METRICS = 1
