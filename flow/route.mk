@@ -5,9 +5,16 @@
 export PRE_GLOBAL_ROUTE_TCL = flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 
-# The SRAM pins carry the antenna gate area of the run-time LEF copies, so the
-# router's own repair after detailed routing sees them too
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Antennas are repaired on the global routes (flow/route_post.tcl). The
+# repair after detailed routing is left out in this pass, since each round
+# routes the whole block again, which the iteration limit below cannot bound.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Detailed routing stops after 8 iterations, clean or not. With met1 shorts
+# left in the thousands after three iterations (run r09) it does not converge
+# in the time of one pass, and a database whose violations can be read is
+# worth more than an unfinished run.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # Timing ECO on the routed database (flow/eco.tcl). Off until its incremental
 # reroute has been tried on this design: the stage then only reports.
