@@ -434,11 +434,13 @@ margin of 0.05 ns and a hold margin of 0.10 ns. The hold margin covers the
 gap between the flow's parasitic estimate and extracted timing at the fast
 corner.
 
-The insertion targets are not met yet. On the first pass, at ss with
-placement parasitics, ``clk_core`` reached its sinks after 4.5 to 5.9 ns
-against 3.8 ns, a spread of 1.45 ns against 0.6 ns of skew, and
-``clk_lrx`` after up to 3.4 ns against 3.0 ns (see `Clock insertion`_).
-These targets are open. ``clk_ltx`` stayed inside its 3.0 ns with 2.9 ns.
+The insertion targets are not met yet. In trials of the tree on an earlier
+placement, at ss with placement parasitics, ``clk_core`` reached its sinks
+after 4.5 to 5.9 ns and ``clk_lrx`` after up to 3.4 ns (run r08). On the
+routed first pass, extracted and without derates, ``clk_core`` took up to
+7.40 ns with 1.90 ns of skew against 3.8 and 0.6 ns, ``clk_lrx`` 3.39 ns
+and ``clk_ltx`` 3.00 ns against 3.0 ns (run r09, see `Clock insertion`_).
+These targets are open.
 
 Clock gates (``tlp_clock_gate`` around sky130_fd_sc_hd__sdlclkp) sit at the
 leaves, for example one for each FIFO row.

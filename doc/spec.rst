@@ -777,3 +777,39 @@ reach the same scan clock up to about 2 ns apart. No chain ends on a
 synchronizer's first stage. SRAM chip selects are held inactive while
 ``scan_en`` is high. In the RTL, ``scan_in`` is unread and ``scan_out`` is
 tied low until insertion.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at the first full pass. The last changes before the
+freeze came from that pass's own checks: the four-state check found
+``xbo_ctl`` and ``ltx_ctl`` unknown after reset, so both are now zero
+while their port offers no word, and two constructs were rewritten in a
+form that Icarus reads (the CRC fold masks as one flat vector, and the
+staging buffer's closed flag written by bit index), which Yosys proved
+equal to the old ones. From here on an RTL change needs a reason from a
+report, a review or a failing test.
+
+The outline was resized at the freeze from the first pass's cell area after
+the clock tree. On the routed design of that pass, standard cells, taps and
+SRAMs fill 46.26% of the core (0.6587 mm2 of cells, 0.0620 mm2 of taps and
+1.9948 mm2 of SRAMs, run r09), because routing and repair added cells after
+the resize. The outline that gives 46% at 4.5:1 east-west on that routed
+area is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area
+   * - core
+     - 5,154.76 (11,206 sites)
+     - 1,147.84 (422 rows)
+     - 5.917 mm2, 45.91%
+   * - die
+     - 5,165.80
+     - 1,158.72
+     - ``die_area_um2`` = 5,985,715.8

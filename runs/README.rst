@@ -4,7 +4,8 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at
 ss 1.60 V 100 C in the ``func`` mode with placement parasitics and ideal
-clocks, unless the record says otherwise. Hold before the clock tree is
+clocks, unless the row or the record says otherwise. ``signoff.csv`` holds
+the figures that sign-off recorded for r09. Hold before the clock tree is
 listed for information only.
 
 .. list-table::
@@ -64,3 +65,40 @@ listed for information only.
      -
      -
      -
+   * - `r06 <r06_scan.rst>`_
+     - working tree on ``96d3079``
+     - scan shift, four-state and false-path checks on the placed database
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r07 <r07_checks.rst>`_
+     - working tree on ``96d3079``
+     - clock tree, hold buffer and utilization checks after the first tree
+     -
+     -
+     -
+     -
+     -
+     - 49.37% of the provisional core
+   * - `r08 <r08_clock_trunks_congestion.rst>`_
+     - working tree on ``96d3079``
+     - clock tree, global route stopped
+     - -0.23 (flow, after the tree)
+     -
+     -
+     - 16,883 after 10 iterations
+     -
+     -
+   * - `r09 <r09_first_full_pass.rst>`_
+     - ``f1907f5``
+     - GDS and sign-off, both modes, ss, tt and ff (extracted, propagated
+       clocks)
+     - -1.550 (func ss)
+     - see the record (373 endpoints, 236.1 ns)
+     - -1.629 (shift ss), -0.112 (func ff)
+     - 0
+     - 119 router, 1,759 sign-off
+     - 46.26%, 0.6587 mm2 of cells

@@ -84,8 +84,8 @@ reason = "A transfer starts on ahb_htrans[1] alone (the interface specification,
 # Clock-domain crossings, as the specification lists them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_up_fifo.wr_gray", "u_up_fifo.wr_count[4]", "u_up_fifo.rd_gray", "u_up_fifo.rd_count[4]",
-        "u_dn_fifo.wr_gray", "u_dn_fifo.wr_count[4]", "u_dn_fifo.rd_gray", "u_dn_fifo.rd_count[4]"]
+from = ["u_up_fifo.wr_gray", "u_up_fifo.wr_count[3]", "u_up_fifo.rd_gray", "u_up_fifo.rd_count[3]",
+        "u_dn_fifo.wr_gray", "u_dn_fifo.wr_count[3]", "u_dn_fifo.rd_gray", "u_dn_fifo.rd_count[3]"]
 reason = "Gray pointers of the elastic FIFOs, one bit changing per step. Synthesis shares the top Gray bit with the top bit of the count, which is the same register."
 
 [[crossing]]
