@@ -16,10 +16,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call stage,NAME,INPUTS,COMMAND) runs COMMAND unless the hash of INPUTS
 # matches the stamp of the last successful run. A stage's inputs are the files
 # it reads, its settings and the result of the stage before it, so a stage runs
-# again only when their content changes, whatever their dates.
+# again only when their content changes, whatever their dates or the path of
+# the build folder.
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	@hash=$$(sha256sum $(2) | cut -d' ' -f1 | sha256sum | cut -c1-64); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \

@@ -49,7 +49,7 @@ place_sram $way1 $way1_x [expr {$core_top - $table_height}] R0
 place_sram $rev $way0_x $core_bottom MX
 
 # Central row at mid-height, from 1428 um into the core, 60 um apart. The
-# 363 um between the north table and the row carries the west band's north to
+# 368 um between the north table and the row carries the west band's north to
 # south traffic, which overflowed a 180 um gap (run r09). The up
 # staging SRAMs are written from the south band and read into the north band, the
 # down staging SRAMs the other way round, so data crosses the row in its own

@@ -10,10 +10,10 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 # routes the whole block again, which the iteration limit below cannot bound.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Detailed routing stops after 8 iterations, clean or not. With met1 shorts
-# left in the thousands after three iterations (run r09) it does not converge
-# in the time of one pass, and a database whose violations can be read is
-# worth more than an unfinished run.
+# Detailed routing stops after 8 iterations, clean or not, so that one pass
+# ends in bounded time. At that point 119 violations were left, falling
+# from 9,916 after the third iteration (run r09), so the next pass can let
+# the router run to its end.
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # Timing ECO on the routed database (flow/eco.tcl). Off until its incremental
