@@ -154,6 +154,11 @@ depth 8 the top bit of each FIFO count is bit 3, not bit 4, and the
 ``[[crossing]]`` entry still named bit 4. It now names bit 3, and
 ``signoff run --only crossings`` passes (8 of 8 items).
 
+A second ``make signoff`` on the same layout, with the pending rows and the
+mended entry, ended with **SIGNOFF OPEN**: 19 checks passed, and macros,
+grid, routing, antenna, ir, drc, lvs, slack, clocks and electrical are open
+on their pending rows.
+
 The project's checks:
 
 .. list-table::

@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Short excerpt of the last make signoff, for runs/: scripts/signoff_excerpt.sh RUN COMMIT > FILE
+set -u
+cd "$(dirname "$0")/.."
+own=build/signoff-own
+
+# Paths inside the build folder are given from the project root
+build_path=$(readlink -f build)
+{
+echo "# Excerpt of make signoff for run $1 (scripts/signoff.sh on the layout built from $2)."
+echo "# Written by scripts/signoff_excerpt.sh from build/signoff-own; sign-off's notes and passed items left out."
+echo
+grep -v -E '^        note|^            ' "$own/signoff.log" | cut -c1-400
+echo
+for check in scan_shift xcheck shift_proof; do
+    tail -n 1 "$own/$check.log"
+done
+echo
+grep -E 'ss  clk_|MISS|within|failed' "$own/clock_tree.log" | cut -c1-170
+echo
+tail -n 9 "$own/hold_buffers.log"
+echo
+head -n 12 "$own/utilization.log"
+tail -n 1 "$own/utilization.log"
+} | sed "s#$build_path/#build/#g"

@@ -55,7 +55,10 @@ routing, a scripted ECO stage, fill, GDS) and `make signoff`, which runs
 sign-off and the project's own checks.
 
 Open, each with its figure in `signoff/pending`. The first `make signoff`
-ended with SIGNOFF FAIL; every failing item is now a pending row.
+ended with SIGNOFF FAIL. With every failing item a pending row and the
+crossings entry mended, the second run on the same layout ended with
+SIGNOFF OPEN: 19 checks passed; macros, grid, routing, antenna, ir, drc,
+lvs, slack, clocks and electrical are open.
 
 - Clock trees: `clk_core` insertion 7.4 ns and skew 1.9 ns at ss against
   3.8 and 0.6, and the loop clocks just over 3.0 ns. The muxes sit at the
