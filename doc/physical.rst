@@ -540,9 +540,9 @@ Area
 ----
 
 The outline was resized at RTL freeze so that standard cells, taps and
-SRAMs fill 46% of the core. The first pass ran on the provisional core of
-4,950 um by 1,100 um (4,950.06 by 1,101.60 um in whole sites and rows), and
-after the clock tree it filled 49.37% of it.
+SRAMs fill 46% of the core. The first clock tree trial ran on the
+provisional core of 4,950 um by 1,100 um (4,950.06 by 1,101.60 um in whole
+sites and rows), and after the tree it filled 49.37% of it (run r07).
 
 .. list-table::
    :header-rows: 1
