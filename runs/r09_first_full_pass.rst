@@ -8,6 +8,13 @@ ff, then the project's own checks. Flow figures are from the build of
 commit ``f1907f5``, on 6 threads up to the clock tree and 12 from global
 routing on.
 
+The build folder began empty for this pass, but the pass ran in the
+working repository rather than a fresh clone, and the routing stages ran
+three times as their settings changed (below). Each stage was redone when
+the content of its inputs changed, so every result comes from the files of
+``f1907f5``. A fresh clone repeats the whole flow in about 75 minutes on
+these thread counts (sum of the stage times below), which was not run.
+
 Stages
 ------
 
