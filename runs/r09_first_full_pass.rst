@@ -12,8 +12,9 @@ The build folder began empty for this pass, but the pass ran in the
 working repository rather than a fresh clone, and the routing stages ran
 three times as their settings changed (below). Each stage was redone when
 the content of its inputs changed, so every result comes from the files of
-``f1907f5``. A fresh clone repeats the whole flow in about 75 minutes on
-these thread counts (sum of the stage times below), which was not run.
+``f1907f5``. A fresh clone would repeat the flow in about 50 minutes on
+these thread counts (the sum of the stage times below) and the checks in
+about 33 more; that was not run.
 
 Stages
 ------
