@@ -32,15 +32,21 @@ endef
 
 all: place
 
-# SRAM views for the flow
+# SRAM views, GDS layer map and metal fill rules for the flow
 SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-VIEW_SOURCES = $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef $(SRAM_KIT)/lib/$(m)_TT_1p8V_25C.lib)
+LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+FILL_RULES = $(FLOW_HOME)/platforms/sky130hd/fill.json
+VIEW_SOURCES = $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef $(SRAM_KIT)/lib/$(m)_TT_1p8V_25C.lib) \
+	$(LAYER_MAP) $(FILL_RULES)
 
 # The kit's LEFs carry no antenna data, so each input pin gets a gate area and
 # the flow protects the nets into it. The Liberty copies replace the 40 ps slew
 # limit on the address and mask pins, which no cell meets at the slow corner and
-# which stops repair, with the library's default of 0.5 ns.
+# which stops repair, with the library's default of 0.5 ns. The kit's layer map
+# has no fill purpose, so metal fill was left out of the GDS: the copy puts it
+# on datatype 28 of each metal's mask layer. The fill rules leave out met5,
+# which belongs to the chip grid.
 views:
 	$(call stage,views,$(VIEW_SOURCES) Makefile,$(MAKE) --no-print-directory sram-views)
 
@@ -53,6 +59,11 @@ sram-views:
 		sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' \
 			$(SRAM_KIT)/lib/$${m}_TT_1p8V_25C.lib > $(BUILD)/views/$$m.lib; \
 	done
+	( cat $(LAYER_MAP); \
+		printf '%s\n' 'met1 FILL 36 28' 'met2 FILL 41 28' 'met3 FILL 34 28' 'met4 FILL 51 28' ) \
+		> $(BUILD)/views/tlp_gds.map
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' \
+		$(FILL_RULES) $(BUILD)/views/fill.json
 
 # Flow stages
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -77,11 +88,12 @@ place: place-gp
 	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(SDC) flow/config.mk flow/place.mk flow/supply_connect.tcl,\
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+# The clock trees are built by our own script, not the flow's step
+CTS_SCRIPTS = flow/cts.tcl flow/clock_tree.tcl
 
 cts: place
 	$(call stage,cts,$(RESULTS)/3_place.odb $(SDC) flow/config.mk flow/cts.mk $(CTS_SCRIPTS),\
-		$(ORFS) do-4_1_cts do-4_cts)
+		$(ORFS) run RUN_SCRIPT=flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts && $(ORFS) do-4_cts)
 
 ROUTE_SCRIPTS = flow/route_pre.tcl flow/route_post.tcl
 
@@ -101,7 +113,7 @@ eco: route
 
 # Fill cells, metal fill, final report and GDS
 finish: eco
-	$(call stage,finish,$(RESULTS)/5_2_route.odb flow/config.mk flow/finish.mk,\
+	$(call stage,finish,$(RESULTS)/5_2_route.odb flow/config.mk flow/finish.mk $(BUILD)/views/tlp_gds.map $(BUILD)/views/fill.json,\
 		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 
 # Sign-off of the final layout and the project's own checks

@@ -387,19 +387,20 @@ Clocks
      - insertion
      - skew
    * - ``clk_core``
-     - clock mux beside its west pin, two trunk buffers along the west
-       band at about x 600 and 1,180, H-tree from the second
+     - clock mux beside its west pin, spine of clkinv_16 stages about 1 mm
+       apart along the west band and along both bands to the east end, a
+       shallower branch for the west band
      - west region, both bands, every SRAM port
      - 3.8 ns
      - 0.6 ns
    * - ``clk_lrx``
-     - clock mux beside its west pin, one trunk buffer at about x 700,
-       y 300 in the south-west, tree from there
+     - clock mux beside its west pin, three spine stages into the
+       south-west
      - ``lrx`` registers, frame filter, credit balance, up FIFO write side
      - 3.0 ns
      - 0.5 ns
    * - ``clk_ltx``
-     - as ``clk_lrx``, trunk buffer at about x 700, y 280
+     - as ``clk_lrx``, four spine stages
      - down FIFO read side, ``ltx`` registers
      - 3.0 ns
      - 0.5 ns
@@ -409,23 +410,56 @@ Clocks
      -
      -
 
+We build the trees ourselves (flow/cts.tcl and flow/clock_tree.tcl), in place
+of the flow's clock tree step. The strip is 5.1 mm long, the farthest
+``clk_core`` sink is about 5 mm of route from the west pin, and at ss a
+buffer stage costs 0.35 to 0.45 ns. The tree builder's H-tree of clkbuf_16
+took 13 stages and up to 7.40 ns on the first pass (run r09). An inverter
+stage costs about half a buffer's delay, so the distance is covered by a
+spine of sky130_fd_sc_hd__clkinv_16 stages, each driving about 1 mm of wire
+and little else, and the fan-out happens only near the sinks.
+
 Each clock mux (``u_clk_core_mux/u_cell`` and the two loop ones, a
 sky130_fd_sc_hd__mux2_4) is placed eight sites in from the west edge, level
-with its clock pin, and fixed before the tree is built. Left to the placer,
-the muxes ended up as far as 2.7 mm east, and since the tree builder skips
-a net with a single sink, each clock port then drove that whole distance
-unbuffered. From the mux, each clock runs through trunk buffers
-(sky130_fd_sc_hd__clkbuf_16) that the clock tree script places and fixes.
-``clk_core`` gets two, along the west band at about x 600 and x 1,180, and
-each loop clock gets one at about x 700 in the south-west, where all the
-loop sinks lie. The tree builder sees each trunk net as a net with one sink
-and builds its tree from the last trunk net.
+with its clock pin, and fixed. Left to the placer, the muxes ended up as far
+as 2.7 mm east. From the mux, the spine nodes are placed at fixed points:
 
-Below the trunk the tree builder makes an H-tree. Sinks are grouped into
-leaf clusters of up to 20 within 100 um, only clkbuf_16 is used, and the
-root net gets a non-default routing rule. Clock nets route on met3 and
-met4. The north-band and south-band trunks split at x 1,200 that we first
-planned are not built, and the H-tree from x 1,180 takes their place.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - spine (x, y in um)
+   * - ``clk_core``
+     - root (25, 515), (1,050, 577), then north (1,450, 960), (2,450, 960),
+       (3,450, 960), (4,450, 960) and south (1,500, 190), (2,500, 190),
+       (3,500, 190); west branch from the root through (650, 577) to
+       (300, 577), (1,100, 577), (1,250, 950), (650, 200), (1,100, 200)
+   * - ``clk_lrx``
+     - (25, 505), (900, 470), (1,250, 150), (1,650, 150)
+   * - ``clk_ltx``
+     - (25, 500), (900, 450), (1,300, 200), (1,750, 150), (2,250, 150)
+
+The SRAM row divides the block east of the west band into a north and a
+south zone, and each sink belongs to the nearest spine node of its own
+zone, so that no tree wire crosses the row. A node's sinks are split, by
+halving at the median of the longer side, into tap groups of up to 160, and
+each group into leaves of up to 20. Every tap group has a clkbuf_16 tap
+driver beside its spine node, which drives the wire out to its leaves, and
+each leaf is a clkbuf_16 at the centre of its sinks. A node whose output is
+inverted feeds its taps through one more clkinv_16 beside it. The SRAM clock
+pins are leaves' sinks like any register, so there is no separate macro
+tree. The eight clock gates of ``clk_core`` and those of the FIFO rows
+(``tlp_clock_gate`` around sky130_fd_sc_hd__sdlclkp) are fed from a spine
+node like a tap driver, and the registers behind each gate get leaves of
+their own.
+
+The farthest taps set the insertion delay. Every other tap is then padded
+with sky130_fd_sc_hd__clkbuf_2 cells between its spine node and its tap
+driver, up to the latest tap's arrival at ss and never past it, in two
+rounds with the placement legalised between them. The loop clocks are
+padded to the same figure as ``clk_core``, within their own 3.0 ns, so that
+the three trees meet in the shift mode and the scan port registers stay
+close to the mean arrival. Clock nets route on met3 and met4.
 
 After the tree the constraints are read again with ``clock_tree_built``
 set, so every clock is propagated and the port budgets count from the mean
@@ -433,18 +467,6 @@ arrival at the port registers. Only then is timing repaired, with a setup
 margin of 0.05 ns and a hold margin of 0.10 ns. The hold margin covers the
 gap between the flow's parasitic estimate and extracted timing at the fast
 corner.
-
-The insertion targets are not met yet. In trials of the tree on an earlier
-placement, at ss with placement parasitics, ``clk_core`` reached its sinks
-after 4.5 to 5.9 ns and ``clk_lrx`` after up to 3.4 ns (run r08). On the
-routed first pass, extracted and without derates, ``clk_core`` took up to
-7.40 ns with 1.90 ns of skew against 3.8 and 0.6 ns, ``clk_lrx`` 3.39 ns
-and ``clk_ltx`` 3.00 ns against 3.0 ns (run r09, see `Clock insertion`_).
-These targets are open.
-
-Clock gates (``tlp_clock_gate`` around sky130_fd_sc_hd__sdlclkp) sit at the
-leaves, for example one for each FIFO row.
-
 
 Placement and routing
 =====================
@@ -465,8 +487,8 @@ west region.
        densely. Port buffers are sky130_fd_sc_hd__buf_4. Scan chains are
        stitched after global placement.
    * - clock tree
-     - Clock muxes and trunk buffers fixed, H-tree, constraints read again,
-       repair as in `Clocks`_.
+     - Our own step (flow/cts.tcl): clock muxes fixed, spines, taps and
+       leaves, padding, constraints read again, repair as in `Clocks`_.
    * - global routing
      - Signals on met1 to met4. Capacity held back per layer is 0.30 on
        met1 (mostly rails and cell pins), 0.20 on met2, 0.20 on met3 and

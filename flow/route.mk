@@ -5,16 +5,15 @@
 export PRE_GLOBAL_ROUTE_TCL = flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 
-# Antennas are repaired on the global routes (flow/route_post.tcl). The
-# repair after detailed routing is left out in this pass, since each round
-# routes the whole block again, which the iteration limit below cannot bound.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas are repaired on the global routes with margin (flow/route_post.tcl),
+# and again after detailed routing, where the router's detours left 148
+# nets over the rule (run r09). Each round routes the changed nets again.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# Detailed routing stops after 8 iterations, clean or not, so that one pass
-# ends in bounded time. At that point 119 violations were left, falling
-# from 9,916 after the third iteration (run r09), so the next pass can let
-# the router run to its end.
-export DETAILED_ROUTE_END_ITERATION = 8
+# Detailed routing runs to at most 30 iterations. Run r09 stopped at 8 with
+# 119 violations left, falling steadily from 9,916 after the third.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Timing ECO on the routed database (flow/eco.tcl). Off until its incremental
 # reroute has been tried on this design: the stage then only reports.
