@@ -1,11 +1,11 @@
 # Clock trees of clk_core, clk_lrx and clk_ltx, built by hand
 #
 # Each clock runs from its mux beside the west pins along a spine of
-# clkinv_16 stages on met3 and met4. Hubs beside the spine feed tap drivers,
-# one for each group of up to tap_size sinks, and each tap driver feeds
-# clkbuf_16 leaves of up to leaf_size sinks. A clock gate is fed from a hub
+# clkinv_16 stages on met3 and met4. Spine nodes feed tap drivers, one for
+# each group of up to tap_size sinks, and each tap driver feeds clkbuf_16
+# leaves of up to leaf_size sinks. A clock gate is fed from a spine node
 # like a tap driver and drives leaves of its own. Once placed, every tap is
-# padded with buffers to the latest tap's arrival at the slow corner.
+# padded with buffers up to the latest tap's arrival at the slow corner.
 
 set tree_block [ord::get_db_block]
 set tree_dbu [$tree_block getDbUnitsPerMicron]

@@ -5,9 +5,13 @@
 export PRE_GLOBAL_ROUTE_TCL = flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 
-# Antennas are repaired on the global routes with margin (flow/route_post.tcl),
-# and again after detailed routing, where the router's detours left 148
-# nets over the rule (run r09). Each round routes the changed nets again.
+# Antennas are repaired once on the global routes, with margin and followed
+# by a repair of slew and timing (flow/route_post.tcl), in place of the
+# flow's own pass, which added another 4,300 diodes after the last timing
+# repair (run r09). They are repaired again after detailed routing, where
+# the router's detours left 148 nets over the rule (run r09). Each round
+# routes the changed nets again.
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
