@@ -492,21 +492,26 @@ west region.
    * - global routing
      - Signals on met1 to met4. Capacity held back per layer is 0.30 on
        met1 (mostly rails and cell pins), 0.20 on met2, 0.20 on met3 and
-       0.15 on met4. Antennas are repaired on the global routes with a 30%
-       margin on the ratio, which leaves room for the detailed router's
-       detours.
+       0.15 on met4. Strap ends over SRAM pins are cut back first (see
+       below). After the flow's repair, antennas are repaired once on the
+       global routes with a 30% margin on the ratio, which leaves room for
+       the detailed router's detours, and slew, capacitance (30% margins)
+       and timing (0.2 ns setup margin) are repaired again, since the diodes
+       load the nets that were just sized.
    * - detailed routing
-     - The router repairs antennas again, up to five iterations. The SRAM
-       input pins carry a gate area in the flow's copies of their LEF, so
-       the nets into them are protected too.
+     - Up to 30 iterations, then up to two rounds of antenna repair, each
+       followed by routing the changed nets. The SRAM input pins carry a
+       gate area in the flow's copies of their LEF, so the nets into them
+       are protected too.
    * - ECO
-     - A script on the routed database extracts parasitics (or reads
-       sign-off's own SPEF where a sign-off run has left it), reports the
-       worst setup and hold slack, and repairs hold, then setup, only if
-       either misses. Otherwise it writes the database unchanged. Repair is
-       switched off for now (``TLP_ECO_REPAIR`` in the routing settings),
-       because its incremental reroute has not been tried on this design,
-       so the stage only reports.
+     - A script on the routed database reads sign-off's own SPEF where a
+       sign-off run has left it, or extracts both corners, reads the
+       constraints again after the parasitics so that port budgets count
+       from the extracted clock arrivals, and reports. With
+       ``TLP_ECO_REPAIR`` set in the routing settings it repairs slew and
+       capacitance, then setup, then hold, legalises only the new and
+       resized cells, and routes their nets again. Repair is off in the
+       build for now, so the stage only reports.
    * - finishing
      - Fill cells, metal density fill, and GDS with the kit's SRAM layouts
        merged.
@@ -517,6 +522,14 @@ the central row and the east passes, and global routing overflowed there.
 Larger reserves on met1 and met2 (0.45 and 0.30) made it worse (run r08).
 The lower density and the wider gap east of the tables (see `Channels and
 blockages`_) are the fix.
+
+The met4 straps stop at an SRAM's outline, 0.6 um short of its edge and
+right over the met4 signal pins along it, so the router could reach those
+pins only by touching a strap. Run r10's detailed routing stalled at 86
+shorts and spacing faults, every one of them there. Before global routing,
+each strap end within 0.5 um of a signal pin is cut back to the edge of the
+SRAM's keep-out, where the rows begin again (148 ends). The other VSS straps
+still meet the SRAM's VSS collar.
 
 ``make signoff`` builds the block through the ECO stage and finishing, runs
 sign-off on the final layout in both modes at every corner, and then runs
