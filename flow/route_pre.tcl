@@ -72,6 +72,19 @@ foreach inst [$block getInsts] {
                 odb::dbSBox_destroy $box
                 odb::dbSBox_create $swire $met4 $nx1 $ny1 $nx2 $ny2 $type
                 incr cut_straps
+
+                # The block pin that the grid put on the strap
+                foreach bterm [$net getBTerms] {
+                    foreach bpin [$bterm getBPins] {
+                        foreach pin_box [$bpin getBoxes] {
+                            if {[$pin_box xMin] == $x1 && [$pin_box yMin] == $y1
+                                && [$pin_box xMax] == $x2 && [$pin_box yMax] == $y2} {
+                                odb::dbBox_destroy $pin_box
+                                odb::dbBox_create $bpin $met4 $nx1 $ny1 $nx2 $ny2
+                            }
+                        }
+                    }
+                }
             }
         }
     }
