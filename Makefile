@@ -111,10 +111,11 @@ eco: route
 	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb flow/eco.tcl flow/route.mk,\
 		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
 
-# Fill cells, metal fill, final report and GDS
+# Fill cells, metal fill, final report and GDS. The fill rules are given on
+# the command line, since the platform's configuration sets its own after ours.
 finish: eco
 	$(call stage,finish,$(RESULTS)/5_2_route.odb flow/config.mk flow/finish.mk $(BUILD)/views/tlp_gds.map $(BUILD)/views/fill.json,\
-		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+		$(ORFS) FILL_CONFIG=$(abspath $(BUILD)/views/fill.json) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 
 # Sign-off of the final layout and the project's own checks
 signoff: finish

@@ -1,9 +1,9 @@
 # Finishing
 
-# Metal density fill on met1 to met4, and the layer map that streams it
-# (run-time copies made by the Makefile's views target)
+# Metal density fill on met1 to met4 (its rules are passed by the Makefile),
+# and the layer map that streams it (run-time copies made by the Makefile's
+# views target)
 export USE_FILL = 1
-export FILL_CONFIG = $(abspath $(VIEWS)/fill.json)
 export GDS_LAYER_MAP = $(abspath $(VIEWS)/tlp_gds.map)
 
 # The SRAM layouts from the kit, merged into the block's GDS

@@ -61,12 +61,15 @@ foreach inst [$block getInsts] {
             foreach cut $cuts {
                 lassign $cut box x1 y1 x2 y2 nx1 ny1 nx2 ny2
                 set type [$box getWireShapeType]
-                # Via cuts in the part that goes
-                foreach via [$swire getWires] {
-                    if {[$via isVia] && [$via xMin] >= $x1 && [$via xMax] <= $x2
-                        && [$via yMin] >= $y1 && [$via yMax] <= $y2
-                        && ([$via yMax] <= $ny1 || [$via yMin] >= $ny2)} {
-                        odb::dbSBox_destroy $via
+                # Via cuts in the part that goes, in any of the net's special
+                # wires, since the SRAM collars' cuts are in their own
+                foreach via_wire [$net getSWires] {
+                    foreach via [$via_wire getWires] {
+                        if {[$via isVia] && [$via xMin] >= $x1 && [$via xMax] <= $x2
+                            && [$via yMin] >= $y1 && [$via yMax] <= $y2
+                            && ([$via yMax] <= $ny1 || [$via yMin] >= $ny2)} {
+                            odb::dbSBox_destroy $via
+                        }
                     }
                 }
                 odb::dbSBox_destroy $box
