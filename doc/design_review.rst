@@ -109,8 +109,8 @@ proof or flow run that covers it. Run records are in ``runs/``.
        the depth's reach, clk_core insertion.
      - low
      - Budgets corrected in the plan and the physical plan.
-     - runs r02 and r04, ``latency``; clock insertion in run r09 (7.40 ns
-       at ss, open)
+     - runs r02 and r04, ``latency``; clock insertion in runs r09 (7.40 ns
+       at ss) and r12 (3.88 ns at ss with our own trees, open)
    * - S1
      - The crossbar pauses within a frame's first four words while word 0
        waits for word 3 with ``xbi_ready`` low: the down direction hangs.

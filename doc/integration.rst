@@ -77,9 +77,10 @@ The loop clocks are asynchronous to each other and to ``clk_core``. Hold
 uncertainty is 50 ps on every clock, and the jitter of each clock at our
 pins must fit within these figures. The targets for the insertion delay
 inside the block are 3.8 ns for ``clk_core`` and 3.0 ns for the loop
-clocks. They are not met yet. On the routed first pass at ss, ``clk_core``
-reached its sinks up to 7.40 ns after the pin and ``clk_lrx`` up to 3.39 ns
-(the physical plan, section Clock insertion).
+clocks. The loop clocks meet theirs. On the routed second pass at ss,
+``clk_core`` reached its sinks 3.42 to 3.88 ns after the pin, ``clk_lrx``
+2.62 to 2.84 ns and ``clk_ltx`` up to 2.60 ns (the physical plan, section
+Clock insertion), so the ``clk_core`` target is missed by 0.08 ns.
 The Liberty views carry the latencies of the final layout. The port budgets
 count from the mean clock arrival at our port registers, so the crossbar's
 and the AHB master's clocks should be balanced against that arrival, not

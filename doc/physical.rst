@@ -906,41 +906,42 @@ Clock insertion
 ---------------
 
 We first planned designed band trunks, with an estimate of 3.7 ns to the
-farthest ``clk_core`` sink over about 5.3 mm of route. The flow now builds
-the trunk only to x 1,180 and leaves the rest to the tree builder. On the
-first pass (run r08, the provisional outline, ss, placement parasitics,
-derates on) the trees reached their sinks as follows.
+farthest ``clk_core`` sink over about 5.3 mm of route. The tree builder's
+H-tree below short trunks took up to 7.40 ns with 1.90 ns of skew on the
+first pass (run r09), so the trees are now our own (see `Clocks`_). On the
+second pass (run r12, extracted, without derates) they reach their sinks as
+follows.
 
 .. list-table::
    :header-rows: 1
 
    * - tree
-     - insertion target (ns)
-     - first pass, earliest to latest sink (ns)
+     - target (ns)
+     - ss, insertion / skew (ns)
+     - tt
+     - ff
    * - ``clk_core``
-     - 3.8
-     - 4.47 to 5.92
+     - 3.8 / 0.6
+     - 3.879 / 0.463 (3.907 in ``shift``)
+     - 2.173 / 0.290
+     - 1.457 / 0.201
    * - ``clk_lrx``
-     - 3.0
-     - 2.88 to 3.40
+     - 3.0 / 0.5
+     - 2.842 / 0.227
+     - 1.560 / 0.091
+     - 1.037 / 0.050
    * - ``clk_ltx``
-     - 3.0
-     - 2.52 to 2.89
+     - 3.0 / 0.5
+     - 2.597 / 0.164
+     - 1.460 / 0.085
+     - 0.981 / 0.054
 
-The clock mux and the two trunk buffers over 1.2 mm take about 1 ns of the
-``clk_core`` figure (0.45 ns for the mux2_4 and 0.47 ns/mm for clkbuf_16 on
-met4 at ss). The rest is the H-tree below the trunk, about eight levels of
-about 0.45 ns over sinks that span the whole strip. The SRAM clock pins are
-on a macro tree of their own, which the tree builder then delays with delay
-buffers to match the registers, with a detour through x 1,950 for the west
-SRAMs.
-
-To meet 3.8 ns the tree below the trunk must take about 2.8 ns, which needs
-fewer, stronger levels. The 8,075 ``clk_core`` sinks of the first pass form
-about 400 leaf clusters of 20. A tree that branches four ways at each level
-reaches them in five levels (4^5 = 1,024), where the present two-way tree
-takes eight. At about 0.5 ns a level, with stronger drive on the longer
-branches, that comes to about 3.5 ns with the mux and trunk, an estimate.
-The SRAM clock pins must also sit on the register tree, so that no separate
-macro tree has to be delayed to match it. ``clk_lrx`` misses by about one
-level and needs the same change.
+About 1.24 ns of the ``clk_core`` figure is the mux and the first two spine
+stages to x 1,050, each inverter driving about 1 mm of wire and two
+inverter inputs at 0.35 to 0.45 ns. Four more stages reach x 4,450 on the
+north side, and the tap driver and leaf add about 0.85 ns. Routing added
+about 0.17 ns to the placement estimate of 3.71 ns. The ss target is missed
+by 0.08 ns. The next steps are a faster first stage (the mux2_4 alone takes
+0.46 ns), spine stages that drive only their wire and the next stage, and
+smaller tap groups at the far end, where the tap drivers reach leaves up to
+500 um away.

@@ -5,7 +5,8 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss 1.60 V 100 C in the ``func`` mode with placement parasitics and ideal
 clocks, unless the row or the record says otherwise. ``signoff.csv`` holds
-the figures that sign-off recorded for r09. Hold before the clock tree is
+the figures that sign-off recorded for r12, written over those of r09,
+whose main figures stand in its record. Hold before the clock tree is
 listed for information only.
 
 .. list-table::
@@ -102,3 +103,13 @@ listed for information only.
      - 0
      - 119 router, 1,759 sign-off
      - 46.26%, 0.6587 mm2 of cells
+   * - `r10 to r12 <r10_clock_trees_routing.rst>`_
+     - ``0856333`` (r12)
+     - own clock trees, routing, GDS and sign-off, both modes, ss, tt and
+       ff (extracted, propagated clocks)
+     - -1.040 (func ss)
+     - see the record (54 endpoints, 12.07 ns)
+     - -0.277 (shift ff), -0.040 (func ff)
+     - 0
+     - 0 router, 3,331 sign-off
+     - 46.25%, 0.6584 mm2 of cells
