@@ -92,9 +92,10 @@ estimate_parasitics -placement
 # corner, never past it, so padding adds nothing to the insertion delay.
 # SRAM clock pins are padded the same way, on taps of their own.
 # The loop clocks are padded towards the same target, so that the trees
-# come close in the shift mode, but to 2.6 ns at most: the clk_scan port
+# come close in the shift mode, but to 2.3 ns at most: the clk_scan port
 # buffer adds 0.18 ns to each tree there, and the loop trees must stay
-# within 3.0 ns after extraction.
+# within 3.0 ns after extraction. The estimate reads the loop taps about
+# 0.2 ns early at ss and this figure carries the 5% derate (flow/rc.tcl).
 set pad_delay 0.2
 set arrivals [dict create]
 
@@ -119,7 +120,7 @@ dict for {name tap} $taps {
 }
 set core_target [dict get $targets clk_core]
 foreach clock {clk_lrx clk_ltx} {
-    dict set targets $clock [expr {max([dict get $targets $clock], min($core_target, 2.6))}]
+    dict set targets $clock [expr {max([dict get $targets $clock], min($core_target, 2.3))}]
 }
 puts "clock tree: targets $targets"
 set order [lsort -real -decreasing -stride 2 -index 1 $arrivals]

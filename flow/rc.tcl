@@ -40,9 +40,17 @@ foreach corner {slow fast} {
 # Placement estimate
 # Capacitance fitted on the Steiner length of each net. One resistance per
 # um cannot follow the layer, so the signal figure is fitted on nets over
-# 100 um, and the clock figure on the trunks over 500 um, which run on met3
-# and met4 and set the insertion delay.
+# 100 um.
 set_wire_rc -corner slow -signal -capacitance 2.12e-04 -resistance 1.65e-03
-set_wire_rc -corner slow -clock -capacitance 1.87e-04 -resistance 0.63e-03
 set_wire_rc -corner fast -signal -capacitance 1.73e-04 -resistance 1.12e-03
-set_wire_rc -corner fast -clock -capacitance 1.54e-04 -resistance 0.50e-03
+
+# The clock figure is that of the spine nets, which run on met3 and met4 at
+# double spacing and set the balance of the taps. Run r13 extracted them at
+# about 0.13 fF and 0.28 ohm per um at ss, and 0.11 fF and 0.175 ohm at ff.
+# Tap and leaf nets are estimated low with it, by 0.2 to 0.45 ns at the
+# sinks at ss, nearly evenly, so the padding sees tap against tap within
+# 0.23 ns. The values fitted on run r12's trunks (0.187 fF, 0.63 ohm) made
+# the far taps 0.3 ns too late against the near ones, and their padding
+# set the skew.
+set_wire_rc -corner slow -clock -capacitance 1.30e-04 -resistance 0.28e-03
+set_wire_rc -corner fast -clock -capacitance 1.10e-04 -resistance 0.175e-03
