@@ -335,7 +335,8 @@ own checks.
      - one view for each corner (ss 1.60 V 100 C, tt 1.80 V 25 C, ff
        1.95 V -40 C), each written with only its own corner loaded. Arcs
        through the SRAMs rest on their typical-only model and are estimates
-       at ss and ff.
+       at ss and ff. The arcs carry no OCV derate, so the chip applies its
+       own, as the block did (5% on cells and nets, 10% on the SRAMs).
    * - netlist
      - the final Verilog netlist, with scan chains, clock trees and hold
        buffers

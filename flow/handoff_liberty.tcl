@@ -49,13 +49,17 @@ foreach {name type} {VDD primary_power VSS primary_ground} {
     }
 }
 
-# The SRAMs have a typical view only, which stands in at this corner too
+# The SRAMs have a typical view only, which stands in at this corner too.
+# write_timing_model leaves the constraints' derates out of the arcs: on run
+# r13's layout a model written with them and one written after
+# unset_timing_derate came out identical.
 set note [list \
     "/* Timing model of tlp at $corner in the functional mode, from the final" \
     "   layout with parasitics extracted at this corner. The SRAMs have a typical" \
     "   view only (TT 1.8 V 25 C), which stands in at every corner, so every arc" \
-    "   through an SRAM is an estimate at ss and ff. The model was written with" \
-    "   the constraints' derates set: 5% on cells and nets, 10% on the SRAMs. */"]
+    "   through an SRAM is an estimate at ss and ff. The arcs carry no OCV" \
+    "   derate: the block's own timing used 5% on cells and nets and 10% on the" \
+    "   SRAMs, which the chip applies to these arcs as to its own cells. */"]
 set channel [open $::env(HANDOFF_DIR)/tlp_$corner.lib w]
 puts $channel [join $note \n]
 puts -nonewline $channel $text
