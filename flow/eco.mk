@@ -3,11 +3,11 @@
 # Repair on the routed database (flow/eco.tcl), on parasitics that a
 # session of its own extracts at each corner (flow/eco_extract.tcl). The
 # typical corner is loaded here only, for hold.
-# Repair is off in run r13. Its detailed route stopped twice on a flop's
-# reset pin next to the few cells that the repair had moved, with no access
-# point left (DRT-1231), also with the neighbours' nets routed again. The
-# stage then only extracts and reports.
-export TLP_ECO_REPAIR = 0
+# The router can stop on a pin of a net that the repair did not touch, with
+# no access point (DRT-1231). The stage then clears that net's wires and
+# routes again: on run r13's layout one round of that routed the repair
+# clean.
+export TLP_ECO_REPAIR = 1
 export TLP_ECO_CORNERS = slow fast typical
 export TYPICAL_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 export TLP_ECO_CORNER_FILES = slow ss_100C_1v60 max fast ff_n40C_1v95 min typical tt_025C_1v80 nom

@@ -90,9 +90,8 @@ if {$repair && $misses} {
         lappend changed $inst
     }
 
-    # Cells within 2 um of a changed one are routed again as well. A moved
-    # cell can take the access point of a neighbour's pin, and the router
-    # then stops on that pin (DRT-1231, run r13).
+    # Nets of cells within 2 um of a changed one are routed again as well,
+    # since a moved cell can take the access point of a neighbour's pin
     set reach [ord::microns_to_dbu 2.0]
     set boxes [lmap inst $changed {$inst getBBox}]
     foreach inst [$block getInsts] {
@@ -141,11 +140,12 @@ if {$repair && $misses} {
     if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
         lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-    # The router can stop on a pin of an untouched net that has lost its
-    # access point (DRT-1231). That net's wires are then cleared too, and
-    # the route is run again.
+    # The router can stop on a pin of an untouched net, with no access point
+    # (DRT-1231). That net's wires are then cleared too, and the route is run
+    # again. On run r13's layout it stopped so on a reset pin over 400 um
+    # from the nearest changed cell, and one round routed it clean.
     proc route_eco {route_args} {
-        for {set round 1} {$round <= 4} {incr round} {
+        for {set round 1} {$round <= 8} {incr round} {
             if {![catch {detailed_route {*}$route_args} message]} {
                 return
             }
@@ -154,7 +154,7 @@ if {$repair && $misses} {
                 ![regexp {Pin (\S+) does not have access point} [exec tail -n 200 $::env(LOG_DIR)/5_3_eco.log] -> pin]} {
                 error $message
             }
-            set pin [string map {\\ {}} $pin]
+            # Brackets in the name stay escaped, as the database stores them
             set iterm [[ord::get_db_block] findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
                 error "eco: no routed net at $pin after DRT-1231"
@@ -162,7 +162,7 @@ if {$repair && $misses} {
             puts "eco: round $round, $pin has no access point, its net [[$iterm getNet] getName] is routed again"
             odb::dbWire_destroy [[$iterm getNet] getWire]
         }
-        error "eco: detailed routing still stops on pin access after four rounds"
+        error "eco: detailed routing still stops on pin access after eight rounds"
     }
     route_eco $route_args
 
