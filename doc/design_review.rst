@@ -52,7 +52,7 @@ proof or flow run that covers it. Run records are in ``runs/``.
        later operation on the same slot.
      - ``review``: walk races with closes and AHB accesses; the SRAM
        models' same-cycle collision error in every run; lookup pipeline
-       model
+       model, with a held read in place of the RTL's forwarding
    * - R5
      - The ELS code was read from the ``xbi`` register three cycles after
        word 0, so a one-cycle gap reads word 2 instead.
@@ -94,9 +94,11 @@ proof or flow run that covers it. Run records are in ``runs/``.
        out of utilization.
      - medium
      - Core 4,950 by 1,100 um, row ending 55 um from the east edge, taps
-       counted. At RTL freeze the core became 5,138.66 by 1,142.40 um with
-       the row from 1,428 um, still ending about 55 um from the east edge.
-     - CI floorplan check (row end and utilization); runs r03 and r09
+       counted. The resized core of run r09 was 5,138.66 by 1,142.40 um
+       with the row from 1,428 um, ending about 55 um from the east edge.
+       At RTL freeze the core became 5,154.76 by 1,147.84 um, and the row
+       ends 70.8 um from the east edge (run r13).
+     - CI floorplan check (row end and utilization); runs r03, r09 and r13
    * - R11
      - A chain that starts and ends in a loop tree breaks port skew and
        ``scan_out`` hold.
@@ -110,7 +112,8 @@ proof or flow run that covers it. Run records are in ``runs/``.
      - low
      - Budgets corrected in the plan and the physical plan.
      - runs r02 and r04, ``latency``; clock insertion in runs r09 (7.40 ns
-       at ss) and r12 (3.88 ns at ss with our own trees, open)
+       at ss), r12 (3.88 ns at ss with our own trees, open) and r13
+       (3.536 ns at ss, 3.716 ns in the shift mode)
    * - S1
      - The crossbar pauses within a frame's first four words while word 0
        waits for word 3 with ``xbi_ready`` low: the down direction hangs.
@@ -138,7 +141,7 @@ proof or flow run that covers it. Run records are in ``runs/``.
      - medium
      - Synchronous copies of each reset block transfers first, and pointers
        clear four cycles later.
-     - ``resets``: loop resets near a clk_core edge; FIFO unit bench
+     - ``resets``: loop resets near a clk_core edge
    * - S5
      - A crossbar pause drains staging and ``ltx_valid`` falls inside a frame
        on the loop.
@@ -199,12 +202,13 @@ at hand-off.
 Clock spine for margin
 ======================
 
-The first pass with our own trees read 3.879 ns of ``clk_core`` insertion
-at ss (3.907 ns in the shift mode) against 3.8 ns, 40 clock pins at 188 ps
-of slew at tt, and a ``clk_scan`` port with no buffer. The new spine (the
-physical plan, section Clocks) was reviewed against the requirements and
-the plan alone before it was built. The estimate it was reviewed on read
-3.374 ns (func) and 3.554 ns (shift) at ss on the placed design.
+The first pass with our own trees (run r12) read 3.879 ns of ``clk_core``
+insertion at ss (3.907 ns in the shift mode) against 3.8 ns, 40 clock pins
+at 188 ps of slew at tt, and a ``clk_scan`` port with no buffer. The new
+spine (the physical plan, section Clocks) was reviewed against the
+requirements and the plan alone before it was built. The estimate it was
+reviewed on read 3.374 ns (func) and 3.554 ns (shift) at ss on a trial
+placement, which has no run record.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +239,8 @@ the plan alone before it was built. The estimate it was reviewed on read
      - ``clk_lrx`` reads 2.851 ns in the shift mode, and r12's 0.17 ns gap
        to extraction would take it to 3.02 ns against 3.0.
      - medium
-     - Loop trees padded to 2.6 ns at most.
+     - Loop trees padded to 2.6 ns at most, and to 2.3 ns since the clock
+       wire estimate was fitted on run r13's spine nets.
      - own clock check on the extracted layout
    * - C4
      - The plan said the three trees meet in the shift mode. They cannot,

@@ -355,9 +355,11 @@ Where requests meet
    * - ``rst_ltx_n`` and transfers
      - ``ltx_valid`` low. The core discards the rest of the cut frame.
    * - first cycle after a reset ends
-     - A port behind a reset synchronizer accepts a transfer from the third
-       edge of its clock after release. ``xbi_ready`` and credits also wait
-       for the table clear and ``ENABLE``.
+     - A port behind a reset synchronizer ignores a transfer at the first
+       two edges of its clock after release and accepts one from the fourth
+       edge on. At the third edge it may do either, since the release is
+       asynchronous to the clock. ``xbi_ready`` and credits also wait for
+       the table clear and ``ENABLE``.
 
 Scan
 ====

@@ -6,7 +6,7 @@ The proxy lifecycle is where the block can go wrong in ways that a few
 directed tests will not show. A PLOGI, a LOGO, frames of open exchanges in
 both directions, the tracker walk, age-out, releases and firmware table
 writes can all meet on one proxy. We checked this part of the design in two
-small Murphi models before its RTL was written:
+small Murphi models, written alongside its RTL:
 
 * ``model/proxy_messages.m`` has the messages at one proxy pool. Each frame
   is decided and tracked in one step, and the model looks at the order in
@@ -187,8 +187,9 @@ staging details behind the staging ready, and the clock crossings.
 Results
 =======
 
-Both models pass with the rules below. These are the figures of the last run
-of ``make -C model`` on four threads:
+Both models pass with the rules below. These are the figures of
+``make -C model`` on four threads, run on the models as committed in
+``f61ee5e``, which have not changed since:
 
 .. list-table::
    :header-rows: 1
@@ -356,8 +357,8 @@ queue of two does not overflow.
 Where the RTL differs from the models
 =====================================
 
-The RTL was written after the models and differs from them in three places,
-which the models do not cover:
+The RTL differs from the models in three places, which the models do not
+cover:
 
 * The tracker's sequencer forwards the entry of an operation in flight to a
   later operation on the same slot instead of holding its read. This keeps

@@ -598,7 +598,8 @@ instances for the delay mapping used here. The first synthesis counted
 per-proxy state (seven 256-bit vectors) and the four CRC units, and no depth
 from 8 to 24 moves the count near 37,000. The planned size is therefore the
 synthesized one: about 65,400 cells at depth 8, which is the depth chosen
-(``runs/`` r01 and r02). The locked bound of 74,000 cells holds.
+(runs r01 and r02). The bound of 74,000 cells holds (65,376 cells
+synthesized in run r13).
 
 Elastic FIFO
 ------------
@@ -787,8 +788,9 @@ freeze came from that pass's own checks: the four-state check found
 ``xbo_ctl`` and ``ltx_ctl`` unknown after reset, so both are now zero
 while their port offers no word, and two constructs were rewritten in a
 form that Icarus reads (the CRC fold masks as one flat vector, and the
-staging buffer's closed flag written by bit index), which Yosys proved
-equal to the old ones. From here on an RTL change needs a reason from a
+staging buffer's closed flag written by bit index), which a Yosys
+equivalence check found equal to the old ones. That check was run once and
+has no run record. From here on an RTL change needs a reason from a
 report, a review or a failing test.
 
 The outline was resized at the freeze from the first pass's cell area after
