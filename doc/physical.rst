@@ -4,9 +4,9 @@ Erlangen-TLP physical plan
 
 Erlangen-TLP is hardened flat in sky130hd as a long strip in the switch's
 port row, with the crossbar along its north edge and the port's loop logic
-along its south edge. The core is 5,138.66 um by 1,142.40 um (4.5:1), and
+along its south edge. The core is 5,154.76 um by 1,147.84 um (4.5:1), and
 the die adds 5.52 um on the east and west sides and 5.44 um on the north
-and south, for 5,149.70 um by 1,153.28 um. Eight SRAMs take 34% of the
+and south, for 5,165.80 um by 1,158.72 um. Eight SRAMs take 34% of the
 core. The three lookup tables sit in the west next to the AHB slave and the
 proxy manager, and the exchange tracker and the four staging SRAMs form one
 row along the middle. The down pipeline runs in the
@@ -15,7 +15,7 @@ staging buffer is written from one band and read into the other, so a word
 crosses the row inside an SRAM and no 64-bit bus has to go around a macro.
 
 Coordinates are in micrometres from the lower-left corner of the core. The
-core is 420 rows of 2.72 um by 11,171 sites of 0.46 um, and the floorplan
+core is 422 rows of 2.72 um by 11,206 sites of 0.46 um, and the floorplan
 script moves every SRAM to the next site. The outline was resized at RTL
 freeze (see `Area`_).
 
@@ -37,7 +37,7 @@ Regions
      - 0 to 1,428
      - 0 to 1,147.84
      - ``u_fwd_way0`` and ``u_fwd_way1`` on the north edge, ``u_rev`` on
-       the south edge, and between them the 347 um west band with the AHB
+       the south edge, and between them the 346 um west band with the AHB
        slave, registers, counters, proxy manager and the tracker's
        sequencer. Both elastic FIFOs and the loop-side registers lie east
        of ``u_rev``. The 368 um gap between ``u_fwd_way1`` and the row
@@ -48,11 +48,11 @@ Regions
      - ``u_xchg``, ``u_dn_stage_hi``, ``u_dn_stage_lo``,
        ``u_up_stage_hi``, ``u_up_stage_lo``
    * - north band
-     - 1,428 to 5,138.7
-     - 782.0 to 1,142.4
+     - 1,428 to 5,154.8
+     - 782.0 to 1,147.8
      - down path, up staging read side, ``xbo`` registers
    * - south band
-     - 1,428 to 5,138.7
+     - 1,428 to 5,154.8
      - 0 to 365.4
      - up path to the up staging write side, down staging read side back
        to the down FIFO
@@ -230,7 +230,7 @@ Channels and blockages
        selects and ``clk0`` of the macro to the east
      - yes
    * - east strip, beside ``u_up_stage_lo``
-     - 54.7 um
+     - 70.8 um
      - port 1 address and select of ``u_up_stage_lo``
      - no
 
@@ -245,8 +245,8 @@ band and the bands east of it passes there, north-south as well as
 east-west. With the row starting at x 1,240 the gap was 180 um, and global
 routing overflowed by about 14,000, mostly at x 1,250 to 1,500 and
 y 400 to 800 (runs r08 and r09). The row now starts at x 1,428 with its
-60 um spacing kept, which widens the gap to 368 um and still leaves 54.7 um
-east of the row for the last port 1 address pins.
+60 um spacing kept, which widens the gap to 368 um and leaves 70.8 um east
+of the row at the frozen outline for the last port 1 address pins.
 
 
 Power grid
@@ -495,9 +495,19 @@ driver, up to the latest tap's arrival at ss and never past it, in two
 rounds with the placement legalised between them. The loop clocks are
 padded towards the figure of ``clk_core``, so that the three trees come
 close in the shift mode and the scan port registers stay near the mean
-arrival, but to 2.6 ns at most, since the ``clk_scan`` buffer adds 0.18 ns
-to each tree in the shift mode and the loop trees must stay within 3.0 ns
-after extraction. The trees still differ by about 0.7 ns in the shift mode,
+arrival, but to 2.3 ns of derated estimate at most, since the ``clk_scan``
+buffer adds 0.18 ns to each tree in the shift mode and the loop trees must
+stay within 3.0 ns after extraction.
+
+The padding sees the taps through the placement estimate, so the estimate
+must err evenly from tap to tap. Its clock wire values are those of the
+spine nets as r13 extracted them (0.13 fF and 0.28 ohm per um at ss). The
+estimate then reads every tap 0.2 to 0.45 ns early, since tap and leaf nets
+on met1 and met2 cost more per um, but reads them within 0.27 ns of each
+other. With the values fitted on r12's detouring trunks it read the far
+taps up to 0.36 ns late and the west taps 0.1 ns early, which padded the
+west taps too far (run record "r13e: ECO repair and clock estimate on
+r13's layout"). The trees still differ by about 0.7 ns in the shift mode,
 which the lockup latches at each change of domain in the chains absorb. Clock nets route on met3 and met4.
 
 After the tree the constraints are read again with ``clock_tree_built``
@@ -545,7 +555,9 @@ west region.
        of the flow uses layer and cut parasitics fitted to the extracted
        layout of run r12 (flow/rc.tcl), and the margins follow from what
        is left of the error (run record "r12: layer parasitics fitted to
-       extraction").
+       extraction"). The clock wire values are fitted on run r13's spine
+       nets (run record "r13e: ECO repair and clock estimate on r13's
+       layout").
    * - detailed routing
      - Up to 30 iterations, then up to two rounds of antenna repair, each
        followed by routing the changed nets. The SRAM input pins carry a
@@ -596,8 +608,7 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are stitched by
 placement after global placement, so each chain is about an eighth of the
-flops (about 875 with the estimate above). At 25 MHz one load takes about
-35 us. In the shift mode ``clk_scan`` drives every flop through the three
+flops: 1,108 bits each in run r13, a load of 44.3 us at 25 MHz. In the shift mode ``clk_scan`` drives every flop through the three
 functional trees, whose insertion delays differ by up to about 2 ns along
 the strip.
 
@@ -672,8 +683,9 @@ rows. The 45.98% holds before routing. Antenna repair and any ECO add cells,
 and the routed figure is in the run table.
 
 Hold buffers may take 8% of the standard-cell area, about 0.051 mm2 or
-5,100 sky130_fd_sc_hd__dlygate4sd3_1 of 10.0 um2. The first pass inserted
-882 of them (1.38%), with placement parasitics.
+5,100 sky130_fd_sc_hd__dlygate4sd3_1 of 10.0 um2. Run r07 inserted 882 of
+them (1.38%) with placement parasitics, the first full pass (run r09)
+1,098 (1.67%), and run r13 279 (0.41%), counted on the final layout.
 
 The row is 5 x 683.1 + 4 x 60 = 3,655.5 um long. It starts at 1,428.3 (the
 next site after 1,428), and with each macro moved to the next site it ends
@@ -764,8 +776,9 @@ routes are bounded at 12.5 ns in the SDC.
 A FIFO of 6 entries thus never makes the ``lrx`` side see it full (which it
 could not survive, having no backpressure) and never leaves ``ltx`` without
 a word. With 1 ns pointer routes the round trip is 77 ns and 5 entries
-would do. The allowed range of 8 to 24 is above both, and the planned 16
-keeps 10 entries spare.
+would do. The allowed range of 8 to 24 is above both, and the depth of 8
+chosen at the first synthesis (runs r01 and r02) keeps 2 entries over the
+6 needed.
 
 Throughput
 ----------
@@ -934,28 +947,28 @@ Pin budget
      - pitch
      - span used
    * - north
-     - 5,139 um
+     - 5,155 um
      - met2, 0.46 um
-     - 11,171
+     - 11,206
      - 148
      - 5.8 to 53.7 um
      - 1,737 um (see `Pins`_)
    * - south
-     - 5,139 um
+     - 5,155 um
      - met2, 0.46 um
-     - 11,171
+     - 11,206
      - 148
      - 8.6 um
      - 1,260 um (x 640 to 1,900)
    * - west
-     - 1,142 um
+     - 1,148 um
      - met3, 0.68 um
-     - 1,680
+     - 1,688
      - 112
      - 2.04 um
-     - 226 um of the 347 um band
+     - 226 um of the 346 um band
 
-The north pins take 1.3% of their edge's tracks, the west pins 6.7%. The
+The north pins take 1.3% of their edge's tracks, the west pins 6.6%. The
 tightest spot is the ``xbi_data`` pins over the ``din0`` pins, about 12
 met2 tracks apart on average. The west band is what limits the west edge.
 
@@ -1005,395 +1018,6 @@ longer at the far north-east end but on a padded tap of the west branch
 (three pad buffers ahead of ``clk_core_w6_tap11``), and the skew is 13 ps
 over its target. The taps were padded to the latest tap of the placement
 estimate, whose clock wire resistance (0.63 ohm/um, fitted on r12's trunks
-with their met1 and met2 detours) makes the far taps look later,
-against the near ones, than they extract on the new spine. The clock wire values are to be
-fitted again on r13's extraction.
-
-Main sizes and margins
-======================
-
-The SRAM sizes are the kit's LEF sizes. The cell and tap areas behind the
-outline were measured by the project's utilization script on the first
-pass's database after the clock tree. Everything else here is hand
-arithmetic from the kit's LEF and Liberty data. A figure that rests on the
-SRAMs' typical-only model is an estimate.
-
-Area
-----
-
-The outline was resized at RTL freeze so that standard cells, taps and
-SRAMs fill 46% of the core. The first clock tree trial ran on the
-provisional core of 4,950 um by 1,100 um (4,950.06 by 1,101.60 um in whole
-sites and rows), and after the tree it filled 49.37% of it (run r07).
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - first pass, provisional core (mm2)
-     - resized core (mm2)
-   * - 3 x sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.50 um
-     - 0.5721
-     - 0.5721
-   * - 5 x sky130_sram_2kbyte_1rw1r_32x512_8, 683.10 x 416.54 um
-     - 1.4227
-     - 1.4227
-   * - standard cells, clock and hold buffers included
-     - 0.6420
-     - 0.6420
-   * - taps, 1.68% of the row area
-     - 0.0553 (44,214 taps)
-     - about 0.0623 (about 49,800 taps)
-   * - used
-     - 2.6921
-     - 2.6991
-   * - core
-     - 5.4530
-     - 5.8704 (5,138.66 x 1,142.40 um)
-   * - utilization
-     - 49.37%
-     - 45.98%
-
-At RTL freeze the outline was set once more, from the first pass's routed
-area (the specification, section RTL freeze), and the block is now built at
-that frozen outline, a core of 5,154.76 um by 1,147.84 um (11,206 sites by
-422 rows). The table and arithmetic below are those of the earlier resize.
-
-The taps grow with the row area, which is the core less the 2.160 mm2 that
-the SRAMs and their keep-outs cut out. For 46% the core must therefore be
-(0.6420 + 1.9948 - 0.0168 x 2.160) / (0.46 - 0.0168) = 5.868 mm2. At 4.5:1
-that is 5,138.5 um by 1,141.9 um, which rounds up to 11,171 sites and 420
-rows. The 45.98% holds before routing. Antenna repair and any ECO add cells,
-and the routed figure is in the run table.
-
-Hold buffers may take 8% of the standard-cell area, about 0.051 mm2 or
-5,100 sky130_fd_sc_hd__dlygate4sd3_1 of 10.0 um2. The first pass inserted
-882 of them (1.38%), with placement parasitics.
-
-The row is 5 x 683.1 + 4 x 60 = 3,655.5 um long. It starts at 1,428.3 (the
-next site after 1,428), and with each macro moved to the next site it ends
-at 5,083.9, 54.7 um from the east edge. The two bands share 1,142.4 - 416.5
-= 725.9 um. The row's top edge lands at 782.0, so the south band is
-365.4 um and the north band 360.4 um high. The west band is 1,142.4 - 2 x
-397.5 = 347.4 um high, and ``u_fwd_way1`` ends at 580.1 + 479.8 = 1,059.8,
-368.5 um west of the row.
-
-Staging and credits
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - arithmetic
-     - value
-   * - staging buffer
-     - two 512x32 SRAMs side by side
-     - 512 words of 64 bits
-   * - maximum frame
-     - 2,140 bytes / 8
-     - 268 words, the last one half
-   * - maximum frames per buffer
-     - 512 / 268
-     - 1.91
-   * - room beside one maximum frame
-     - 512 - 268
-     - 244 words
-   * - credits outstanding
-     - a grant needs 268 unreserved words, and one outstanding credit
-       leaves at most 244
-     - 1
-   * - grant point in a streaming maximum frame
-     - 268 - w + 3 stored words must fall to 244
-     - w = 27, about 30 words in
-   * - rest of the frame when the credit reaches the loop logic
-     - (268 - 40) x 18.821 ns, the credit arriving about 40 words in
-       (30, plus the up pipeline and the toggle synchronizer)
-     - about 4.3 us
-   * - frame descriptors
-     - one per frame
-     - 16 per buffer
-
-So back-to-back maximum frames stream at full rate as long as the crossbar
-takes words. When it stalls, the up buffer holds one maximum frame and the
-next grant waits until 24 words have left.
-
-Elastic FIFO depth
-------------------
-
-The loop clocks run at 18.821 ns and ``clk_core`` at 12.5 ns, a ratio of
-1.51, so the up FIFO's reader and the down FIFO's writer are the faster
-side. Neither FIFO fills over time. Depth is set by the round trip of a
-slot: from a word's write until the writer sees the slot free again (up),
-or from a read until the reader sees the refilled slot (down). The pointer
-routes are bounded at 12.5 ns in the SDC.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - up FIFO (ns)
-     - down FIFO (ns)
-   * - pointer route into ``clk_core``
-     - 12.5
-     - 12.5
-   * - first synchronizer flop in ``clk_core``, worst phase
-     - 12.5
-     - 12.5
-   * - second synchronizer flop in ``clk_core``
-     - 12.5
-     - 12.5
-   * - read (up) or write (down) of the word
-     - 12.5
-     - 12.5
-   * - pointer route back to the loop side
-     - 12.5
-     - 12.5
-   * - two synchronizer flops on the loop side
-     - 37.6
-     - 37.6
-   * - round trip
-     - 100.1 (5.3 ``clk_lrx`` cycles)
-     - 100.1 (5.3 ``clk_ltx`` cycles)
-
-A FIFO of 6 entries thus never makes the ``lrx`` side see it full (which it
-could not survive, having no backpressure) and never leaves ``ltx`` without
-a word. With 1 ns pointer routes the round trip is 77 ns and 5 entries
-would do. The allowed range of 8 to 24 is above both, and the planned 16
-keeps 10 entries spare.
-
-Throughput
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - arithmetic
-     - MB/s
-   * - block, each direction
-     - 8 bytes x 80 MHz
-     - 640
-   * - 4GFC loop, each direction
-     - 8 bytes / 18.821 ns
-     - 425.06
-   * - capacity run, maximum frames, loop clocks at 12.6 ns
-     - 2,140 bytes / (268 x 12.6 ns)
-     - 633.7
-   * - spare
-     - (640 - 425) / 640
-     - 34%
-
-Latency
--------
-
-The specification gives the latency steps and the bound of 16 ``clk_core``
-cycles. Here they are mapped onto the floorplan.
-
-.. list-table::
-   :header-rows: 1
-
-   * - up step
-     - where
-     - cycles
-   * - ``lrx`` register to FIFO write
-     - south-west, ``clk_lrx``
-     - 1.5
-   * - pointer synchronizer, FIFO read register
-     - south-west
-     - 3
-   * - parse, reverse table read
-     - ``u_rev`` port 0, west band
-     - 3
-   * - rewrite, CRC and EOF update
-     - south band
-     - 2
-   * - staging write and read
-     - through the up staging
-     - 3
-   * - transport, ``xbo`` register
-     - north band, under the ``xbo_`` pins
-     - 2
-   * - total, against 16
-     -
-     - 14.5
-
-.. list-table::
-   :header-rows: 1
-
-   * - down step
-     - where
-     - cycles
-   * - ``xbi`` register, hash, D_ID check
-     - north band, under the ``xbi_`` pins
-     - 1
-   * - forward table read
-     - ``u_fwd_way0`` and ``u_fwd_way1`` port 0, about 1.4 mm west
-     - 2
-   * - decision (word 3 of a back-to-back frame)
-     - north band
-     - 2
-   * - rewrite, CRC and EOF update
-     - north band
-     - 2
-   * - staging write and read
-     - through the down staging
-     - 3
-   * - FIFO write, pointer synchronizer, ``ltx`` register
-     - south band to the south-west
-     - 5.5
-   * - total, against 16
-     -
-     - 15.5
-
-The up direction keeps 1.5 cycles and the down direction 0.5. The step
-counts take the pointer's route (clock-to-output and wire to the first
-synchronizer flop) as negligible. In the worst phase each nanosecond of that
-route adds a nanosecond of latency, so the down margin holds only while the
-down FIFO's write pointer reaches its synchronizer in under 6.25 ns. We keep
-the pointer register and the synchronizer together in the south-west, where
-the route is about 1 ns. A bypass around an empty staging buffer would save
-3 cycles in either direction and is held in reserve.
-
-Timing budgets
---------------
-
-Port budgets count from the mean clock arrival at the port registers, so
-the tree's insertion delay does not eat them. Every port register sits under
-or beside its pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - arithmetic
-     - inside the block
-   * - crossbar input or output
-     - 12.5 - 5.0 - 0.35
-     - 7.15 ns
-   * - AHB input
-     - 12.5 - 6.8 - 0.35
-     - 5.35 ns
-   * - AHB output
-     - 12.5 - 6.2 - 0.35
-     - 5.95 ns
-   * - ``lrx_`` input
-     - 18.821 - 7.5 - 0.5
-     - 10.8 ns
-   * - ``ltx_`` output
-     - 18.821 - 8.5 - 0.5
-     - 9.8 ns
-
-The SRAM read has half a cycle from the falling edge at the macro to the
-next rising edge at the capture flop.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - ns
-   * - half cycle of ``clk_core``
-     - 6.25
-   * - clock to ``dout``, 0.529 ns at 27.6 fF (typical model) derated 10%
-     - -0.58
-   * - setup uncertainty
-     - -0.35
-   * - setup of sky130_fd_sc_hd__sdfxtp_1 at ss, 0.2 ns clock slew
-     - -0.43
-   * - derates on the clock paths that the macro and flop do not share
-     - -0.05
-   * - left for the wire to the capture flop
-     - 4.84
-
-The 4.84 ns is an estimate because the macro's delay has no ss model. The
-wire itself takes about 0.1 ns, so even twice the typical delay at ss
-would leave over 4 ns. The limit on the read path is the 150 um of the
-``dout`` load, not time.
-
-The longest ordinary wires are the forward table address (about 1.4 mm from
-the down path to the macros' west edges) and the down staging read data on
-its way to the down FIFO (up to 3.0 mm along the south band). At about
-0.5 ns/mm each fits its own cycle with over 8 ns to spare.
-
-Pin budget
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - length
-     - layer and track pitch
-     - tracks
-     - pins
-     - pitch
-     - span used
-   * - north
-     - 5,139 um
-     - met2, 0.46 um
-     - 11,171
-     - 148
-     - 5.8 to 53.7 um
-     - 1,737 um (see `Pins`_)
-   * - south
-     - 5,139 um
-     - met2, 0.46 um
-     - 11,171
-     - 148
-     - 8.6 um
-     - 1,260 um (x 640 to 1,900)
-   * - west
-     - 1,142 um
-     - met3, 0.68 um
-     - 1,680
-     - 112
-     - 2.04 um
-     - 226 um of the 347 um band
-
-The north pins take 1.3% of their edge's tracks, the west pins 6.7%. The
-tightest spot is the ``xbi_data`` pins over the ``din0`` pins, about 12
-met2 tracks apart on average. The west band is what limits the west edge.
-
-Clock insertion
----------------
-
-We first planned designed band trunks, with an estimate of 3.7 ns to the
-farthest ``clk_core`` sink over about 5.3 mm of route. The tree builder's
-H-tree below short trunks took up to 7.40 ns with 1.90 ns of skew on the
-first pass (run r09), so the trees are now our own (see `Clocks`_). On the
-second pass (run r12, extracted, without derates) they reach their sinks as
-follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - tree
-     - target (ns)
-     - ss, insertion / skew (ns)
-     - tt
-     - ff
-   * - ``clk_core``
-     - 3.8 / 0.6
-     - 3.879 / 0.463 (3.907 in ``shift``)
-     - 2.173 / 0.290
-     - 1.457 / 0.201
-   * - ``clk_lrx``
-     - 3.0 / 0.5
-     - 2.842 / 0.227
-     - 1.560 / 0.091
-     - 1.037 / 0.050
-   * - ``clk_ltx``
-     - 3.0 / 0.5
-     - 2.597 / 0.164
-     - 1.460 / 0.085
-     - 0.981 / 0.054
-
-About 1.24 ns of the ``clk_core`` figure is the mux and the first two spine
-stages to x 1,050, each inverter driving about 1 mm of wire and two
-inverter inputs at 0.35 to 0.45 ns. Four more stages reach x 4,450 on the
-north side, and the tap driver and leaf add about 0.85 ns. Routing added
-about 0.17 ns to the placement estimate of 3.71 ns. The ss target is missed
-by 0.08 ns. The next steps are a faster first stage (the mux2_4 alone takes
-0.46 ns), spine stages that drive only their wire and the next stage, and
-smaller tap groups at the far end, where the tap drivers reach leaves up to
-500 um away.
+with their met1 and met2 detours) made the far taps look later, against
+the near ones, than they extract on the new spine. The clock wire values
+are now fitted on r13's spine nets.

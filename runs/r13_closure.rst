@@ -193,3 +193,9 @@ Next
 The three open sign-off items all wait on a working ECO repair. The clock
 skew needs the clock wire values fitted again on this run's extraction, so
 that the taps are padded against the spine as it extracts.
+
+Both were taken up on this run's databases (run record "r13e: ECO repair
+and clock estimate on r13's layout"). The reading of DRT-1231 above was
+wrong: the reset net had not been touched and kept its wires, and the
+retry had looked the pin up without the escapes in its name, so it never
+cleared that net.
