@@ -172,6 +172,9 @@ routing, antennas, grid, IR, macros, gate simulation).
      - +0.342, +0.206, +0.100 ns
      - +0.341, +0.206, +0.101 ns
 
-The eight rows are gone from ``signoff/pending``. The clock tree is r13's,
-so the own clock check's skew is r13's as well; the next full pass (r14)
-builds the tree with the new estimate.
+The eight rows are gone from ``signoff/pending``. Of the project's own
+checks, the scan shift, four-state, shift-mode proof, hold buffers (279,
+0.41%) and utilization (46.37%) passed. The clock check failed as on r13,
+since the tree is r13's: ``clk_core`` skew 0.612 ns at ss in both modes,
+insertion 3.536 ns in ``func`` and 3.717 ns in ``shift``. The next full
+pass (r14) builds the tree with the new estimate.
