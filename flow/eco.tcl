@@ -140,27 +140,43 @@ if {$repair && $misses} {
     if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
         lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-    # The router can stop on a pin of an untouched net, with no access point
-    # (DRT-1231). That net's wires are then cleared too, and the route is run
-    # again. On run r13's layout it stopped so on a reset pin over 400 um
-    # from the nearest changed cell, and one round routed it clean.
+    # The router can stop on pins of untouched nets, with no access point
+    # (DRT-1231), several at once with many threads. Those nets' wires are
+    # then cleared too, and the route is run again. On run r13's layout it
+    # stopped so on a reset pin over 400 um from the nearest changed cell,
+    # and one round routed it clean.
     proc route_eco {route_args} {
+        set log $::env(LOG_DIR)/5_3_eco.log
         for {set round 1} {$round <= 8} {incr round} {
             if {![catch {detailed_route {*}$route_args} message]} {
                 return
             }
-            if {![regexp {DRT-1231|does not have access point} $message] ||
-                ![file exists $::env(LOG_DIR)/5_3_eco.log] ||
-                ![regexp {Pin (\S+) does not have access point} [exec tail -n 200 $::env(LOG_DIR)/5_3_eco.log] -> pin]} {
+            if {![regexp {DRT-1231|does not have access point} $message] || ![file exists $log]} {
                 error $message
             }
-            # Brackets in the name stay escaped, as the database stores them
-            set iterm [[ord::get_db_block] findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-                error "eco: no routed net at $pin after DRT-1231"
+
+            # Every pin that the router named so far, as the log escapes it
+            # and the database stores it
+            set channel [open $log]
+            set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $channel]]]
+            close $channel
+            set cleared 0
+            foreach line $pins {
+                regexp {^Pin (\S+) } $line -> pin
+                set iterm [[ord::get_db_block] findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    error "eco: no pin $pin in the database after DRT-1231"
+                }
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    puts "eco: round $round, $pin has no access point, its net [$net getName] is routed again"
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
             }
-            puts "eco: round $round, $pin has no access point, its net [[$iterm getNet] getName] is routed again"
-            odb::dbWire_destroy [[$iterm getNet] getWire]
+            if {$cleared == 0} {
+                error "eco: DRT-1231 again with no routed net left to clear at [llength $pins] pins"
+            }
         }
         error "eco: detailed routing still stops on pin access after eight rounds"
     }
