@@ -5,7 +5,7 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss 1.60 V 100 C in the ``func`` mode with placement parasitics and ideal
 clocks, unless the row or the record says otherwise. ``signoff.csv`` holds
-the figures that sign-off recorded for r13, written over those of the
+the figures that sign-off recorded for r14, written over those of the
 earlier passes, whose main figures stand in their records. Hold before the clock tree is
 listed for information only.
 
@@ -133,3 +133,23 @@ listed for information only.
      - 0 (19 on the first try)
      - 0 router, 0 sign-off
      - 46.37%, 0.6864 mm2 of cells
+   * - `r13e <r13e_eco_clock_estimate.rst>`_
+     - working trees on ``45f184e``
+     - r13's layout with the ECO's repair, then finish and sign-off; the
+       clock estimate and the Liberty derates tried on r13's databases
+     - +0.108 (func ss)
+     - 0
+     - +0.073 (least over modes and corners)
+     -
+     - 0 router, 0 sign-off
+     - 46.37%
+   * - `r14 <r14_signoff_pass.rst>`_
+     - ``fe77750`` to routing, ``2f1ae71`` from the ECO on
+     - full pass from an empty build: GDS and SIGNOFF PASS, both modes,
+       ss, tt and ff (extracted, propagated clocks)
+     - +0.044 (func ss)
+     - 0
+     - +0.100 (least over modes and corners)
+     - 0
+     - 0 router, 0 sign-off
+     - 46.32%, 0.6833 mm2 of cells
