@@ -979,10 +979,11 @@ We first planned designed band trunks, with an estimate of 3.7 ns to the
 farthest ``clk_core`` sink over about 5.3 mm of route. The tree builder's
 H-tree below short trunks took up to 7.40 ns with 1.90 ns of skew on the
 first pass (run r09), so the trees are now our own (see `Clocks`_). With
-the spine of the second pass (run r12) and the redesigned one of the
-closure pass (run r13), extracted and without derates, they reach their
-sinks as follows (insertion / skew in ns; in ``shift`` through
-``clk_scan``, which adds its port buffer).
+the spine of the second pass (run r12), the redesigned one of the closure
+pass (run r13), and the same spine padded on the refitted estimate (run
+r14), extracted and without derates, they reach their sinks as follows
+(insertion / skew in ns; in ``shift`` through ``clk_scan``, which adds its
+port buffer).
 
 .. list-table::
    :header-rows: 1
@@ -991,33 +992,39 @@ sinks as follows (insertion / skew in ns; in ``shift`` through
      - target (ns)
      - r12, ss
      - r13, ss
-     - r13, tt
-     - r13, ff
+     - r14, ss
+     - r14, tt
+     - r14, ff
    * - ``clk_core``
      - 3.8 / 0.6
      - 3.879 / 0.463 (3.907 in ``shift``)
      - 3.536 / 0.613 (3.716 in ``shift``)
-     - 1.996 / 0.323
-     - 1.348 / 0.209
+     - 3.207 / 0.313 (3.387 in ``shift``)
+     - 1.826 / 0.206
+     - 1.240 / 0.147
    * - ``clk_lrx``
      - 3.0 / 0.5
      - 2.842 / 0.227
      - 2.630 / 0.231 (2.810 in ``shift``)
-     - 1.472 / 0.112
-     - 0.992 / 0.074
+     - 2.691 / 0.205 (2.871 in ``shift``)
+     - 1.506 / 0.138
+     - 1.011 / 0.103
    * - ``clk_ltx``
      - 3.0 / 0.5
      - 2.597 / 0.164
      - 2.346 / 0.159 (2.528 in ``shift``)
-     - 1.324 / 0.080
-     - 0.903 / 0.053
+     - 2.330 / 0.161 (2.511 in ``shift``)
+     - 1.315 / 0.080
+     - 0.893 / 0.048
 
 The redesigned spine took about 0.35 ns off the insertion, and the spine
-nets stayed on met3 and met4. In r13 the latest ``clk_core`` sink is no
+nets stayed on met3 and met4. In r13 the latest ``clk_core`` sink was no
 longer at the far north-east end but on a padded tap of the west branch
-(three pad buffers ahead of ``clk_core_w6_tap11``), and the skew is 13 ps
+(three pad buffers ahead of ``clk_core_w6_tap11``), and the skew was 13 ps
 over its target. The taps were padded to the latest tap of the placement
 estimate, whose clock wire resistance (0.63 ohm/um, fitted on r12's trunks
 with their met1 and met2 detours) made the far taps look later, against
-the near ones, than they extract on the new spine. The clock wire values
-are now fitted on r13's spine nets.
+the near ones, than they extract on the new spine. With the clock wire
+values fitted on r13's spine nets, r14 padded with 323 buffers instead of
+490, its latest sink is a proxy manager register at 3.207 ns, and the skew
+came down to 0.313 ns.
