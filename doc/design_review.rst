@@ -112,8 +112,9 @@ proof or flow run that covers it. Run records are in ``runs/``.
      - low
      - Budgets corrected in the plan and the physical plan.
      - runs r02 and r04, ``latency``; clock insertion in runs r09 (7.40 ns
-       at ss), r12 (3.88 ns at ss with our own trees, open) and r13
-       (3.536 ns at ss, 3.716 ns in the shift mode)
+       at ss), r12 (3.88 ns at ss with our own trees, open), r13
+       (3.536 ns at ss, 3.716 ns in the shift mode) and r14 (3.207 ns,
+       3.387 ns)
    * - S1
      - The crossbar pauses within a frame's first four words while word 0
        waits for word 3 with ``xbi_ready`` low: the down direction hangs.

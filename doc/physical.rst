@@ -608,9 +608,10 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are stitched by
 placement after global placement, so each chain is about an eighth of the
-flops: 1,108 bits each in run r13, a load of 44.3 us at 25 MHz. In the shift mode ``clk_scan`` drives every flop through the three
-functional trees, whose insertion delays differ by up to about 2 ns along
-the strip.
+flops: 1,108 bits each in runs r13 and r14, a load of 44.3 us at 25 MHz.
+In the shift mode ``clk_scan`` drives every flop through the three
+functional trees, whose latest sinks differ by up to 0.88 ns at ss
+(run r14).
 
 Every chain begins and ends in the ``clk_core`` tree, so the scan port
 registers share one tree and their arrivals stay close to its mean, which
@@ -685,7 +686,8 @@ and the routed figure is in the run table.
 Hold buffers may take 8% of the standard-cell area, about 0.051 mm2 or
 5,100 sky130_fd_sc_hd__dlygate4sd3_1 of 10.0 um2. Run r07 inserted 882 of
 them (1.38%) with placement parasitics, the first full pass (run r09)
-1,098 (1.67%), and run r13 279 (0.41%), counted on the final layout.
+1,098 (1.67%), run r13 279 (0.41%) and run r14 241 (0.35%), counted on the
+final layout.
 
 The row is 5 x 683.1 + 4 x 60 = 3,655.5 um long. It starts at 1,428.3 (the
 next site after 1,428), and with each macro moved to the next site it ends
