@@ -79,7 +79,7 @@ release run, from the project's own checkout, compared them (below).
      - +0.044 ns (``u_ahb/read_assigned_q[0]`` to ``ahb_hrdata[24]``)
    * - setup at tt, ff, ``func``
      - +2.760, +3.723 ns
-     - +2.900, +3.784 ns
+     - +2.901, +3.784 ns
    * - hold at ss, tt, ff, ``func``
      - +0.428, +0.206, +0.072 ns
      - +0.320, +0.207, +0.100 ns
