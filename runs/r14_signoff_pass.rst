@@ -151,8 +151,12 @@ check passed (see the integration notes, section Hand-off views).
 Release run
 -----------
 
-``signoff run signoff/tlp.toml --release`` ran on r14's build from the
-project's checkout at the same flow inputs. See the README for its verdict.
+``signoff run signoff/tlp.toml --release -j 5`` ran on r14's build from
+the project's checkout, at a commit whose flow inputs are ``2f1ae71``'s and
+whose ``runs/signoff.csv`` holds r14's recorded figures. It ended SIGNOFF
+PASS at ``tlp`` with 30 checks passed, lock and record among them (frozen,
+rebuilt, levels and faults not applicable), in 31 minutes. Release 1.0
+stands on run r15, the clean repeat of this pass.
 
 Files
 -----
