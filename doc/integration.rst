@@ -20,7 +20,7 @@ supply tracks on the chip grid (see Power). The AHB,
 clock, reset and scan pins are on the west edge, so the AHB fabric and the
 clock and test distribution reach the copies from the west. The pins,
 measured from the die's lower left corner on the placed design of run r13 (the
-floorplan, and with it every pin, is the same in run r14),
+floorplan, and with it every pin, is the same in run r15),
 are:
 
 .. list-table::
@@ -96,7 +96,7 @@ The block's static IR drop is measured from those crossings and from the
 via4 cuts of our met5 straps, over which the chip's VDD straps lie (5,607
 VDD and 5,154 VSS feed points, ``power.sources`` in the sign-off
 configuration), with the workload's switching activity and 6 mW counted for
-each SRAM. On run r14 at tt it is 0.8 mV (0.05%) on VDD and 29.9 mV
+each SRAM. On run r15 at tt it is 0.8 mV (0.05%) on VDD and 29.9 mV
 (1.66%) on VSS, worst at the SRAM ``u_rev``, against 3% on each
 rail. The block draws 159.2 mW at tt on the workload run, 79.5 mW of it in
 the SRAMs by their own typical-only model, which makes it an estimate. The
@@ -138,7 +138,7 @@ pins must fit within these figures. The targets for the insertion delay
 inside the block are 3.8 ns for ``clk_core`` and 3.0 ns for the loop
 clocks, with skews of 0.6 ns and 0.5 ns. The chip's clock tree must allow
 for the insertion delays of the final layout, which our clock check
-measured on the extracted layout of run r14 (latest sink, and skew, in ns,
+measured on the extracted layout of run r15 (latest sink, and skew, in ns,
 without derates):
 
 .. list-table::
@@ -151,9 +151,9 @@ without derates):
      - ff 1.95 V -40 C
    * - ``clk_core``
      - func
-     - 3.207 (0.313)
-     - 1.826 (0.206)
-     - 1.240 (0.147)
+     - 3.207 (0.310)
+     - 1.818 (0.198)
+     - 1.235 (0.142)
    * - ``clk_lrx``
      - func
      - 2.691 (0.205)
@@ -161,22 +161,22 @@ without derates):
      - 1.011 (0.103)
    * - ``clk_ltx``
      - func
-     - 2.330 (0.161)
+     - 2.331 (0.161)
      - 1.315 (0.080)
      - 0.893 (0.048)
    * - ``clk_scan`` through the ``clk_core`` tree
      - shift
-     - 3.387 (0.313)
-     - 1.925 (0.206)
-     - 1.306 (0.147)
+     - 3.387 (0.310)
+     - 1.917 (0.198)
+     - 1.301 (0.142)
    * - ``clk_scan`` through the ``clk_lrx`` tree
      - shift
-     - 2.871
+     - 2.870
      - 1.605
      - 1.077
    * - ``clk_scan`` through the ``clk_ltx`` tree
      - shift
-     - 2.511
+     - 2.512
      - 1.415
      - 0.959
 
@@ -223,9 +223,9 @@ after it (external hold requirement).
      - 0.4
 
 In the shift mode the functional ports keep their budgets against
-``clk_scan``. On run r14 every port met its budget at ss, tt and ff in
+``clk_scan``. On run r15 every port met its budget at ss, tt and ff in
 both modes. The tightest is the AHB read data, whose worst output
-(``ahb_hrdata[24]``) has 0.044 ns to spare at ss.
+(``ahb_hrdata[24]``) has 0.011 ns to spare at ss.
 
 The three resets (``rst_core_n``, ``rst_lrx_n``, ``rst_ltx_n``) are active
 low. They may assert at any time and independently, and each release is
@@ -269,7 +269,7 @@ edge, and ``scan_out`` holds its value for 0.4 ns after it.
 A load of 1,108 bits takes 44.3 us at 25 MHz. The lockup latches
 (sky130_fd_sc_hd__dlxtn) are clocked by the tree that launches into them and
 pass the bit at the falling edge, so each change of tree has half a shift
-period of hold. The counts are those of run r14's final netlist, whose
+period of hold. The counts are those of run r15's final netlist, whose
 chains the scan shift check flushed, and the floorplan check prints them
 on the placed design.
 
@@ -360,18 +360,18 @@ What was run
      - run
      - scope
    * - sign-off (``make signoff``)
-     - r14
+     - r15
      - DRC with the kit's deck, LVS, routing, antennas, grid and static IR
        at tt, timing in both modes at ss, tt and ff on extracted
        parasitics, gate-level simulation, netlist against RTL, crossings,
        bench, coverage and mutants
    * - scan shift, four-state, shift-mode proof, clock trees, hold buffers,
        utilization
-     - r14
+     - r15
      - the project's own checks, on the final layout but for the
        four-state check, which simulates the RTL
    * - views and their port check (``make handoff``)
-     - r14
+     - r15
      - every view built from the final database, ports against the RTL top
 
 These were not run. The views have not been read into a chip's flow, so

@@ -608,10 +608,10 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are stitched by
 placement after global placement, so each chain is about an eighth of the
-flops: 1,108 bits each in runs r13 and r14, a load of 44.3 us at 25 MHz.
+flops: 1,108 bits each in runs r13 to r15, a load of 44.3 us at 25 MHz.
 In the shift mode ``clk_scan`` drives every flop through the three
 functional trees, whose latest sinks differ by up to 0.88 ns at ss
-(run r14).
+(run r15).
 
 Every chain begins and ends in the ``clk_core`` tree, so the scan port
 registers share one tree and their arrivals stay close to its mean, which
@@ -686,8 +686,8 @@ and the routed figure is in the run table.
 Hold buffers may take 8% of the standard-cell area, about 0.051 mm2 or
 5,100 sky130_fd_sc_hd__dlygate4sd3_1 of 10.0 um2. Run r07 inserted 882 of
 them (1.38%) with placement parasitics, the first full pass (run r09)
-1,098 (1.67%), run r13 279 (0.41%) and run r14 241 (0.35%), counted on the
-final layout.
+1,098 (1.67%), run r13 279 (0.41%) and runs r14 and r15 241 (0.35%),
+counted on the final layout.
 
 The row is 5 x 683.1 + 4 x 60 = 3,655.5 um long. It starts at 1,428.3 (the
 next site after 1,428), and with each macro moved to the next site it ends
@@ -983,7 +983,7 @@ H-tree below short trunks took up to 7.40 ns with 1.90 ns of skew on the
 first pass (run r09), so the trees are now our own (see `Clocks`_). With
 the spine of the second pass (run r12), the redesigned one of the closure
 pass (run r13), and the same spine padded on the refitted estimate (run
-r14), extracted and without derates, they reach their sinks as follows
+r15, the release run), extracted and without derates, they reach their sinks as follows
 (insertion / skew in ns; in ``shift`` through ``clk_scan``, which adds its
 port buffer).
 
@@ -994,28 +994,28 @@ port buffer).
      - target (ns)
      - r12, ss
      - r13, ss
-     - r14, ss
-     - r14, tt
-     - r14, ff
+     - r15, ss
+     - r15, tt
+     - r15, ff
    * - ``clk_core``
      - 3.8 / 0.6
      - 3.879 / 0.463 (3.907 in ``shift``)
      - 3.536 / 0.613 (3.716 in ``shift``)
-     - 3.207 / 0.313 (3.387 in ``shift``)
-     - 1.826 / 0.206
-     - 1.240 / 0.147
+     - 3.207 / 0.310 (3.387 in ``shift``)
+     - 1.818 / 0.198
+     - 1.235 / 0.142
    * - ``clk_lrx``
      - 3.0 / 0.5
      - 2.842 / 0.227
      - 2.630 / 0.231 (2.810 in ``shift``)
-     - 2.691 / 0.205 (2.871 in ``shift``)
+     - 2.691 / 0.205 (2.870 in ``shift``)
      - 1.506 / 0.138
      - 1.011 / 0.103
    * - ``clk_ltx``
      - 3.0 / 0.5
      - 2.597 / 0.164
      - 2.346 / 0.159 (2.528 in ``shift``)
-     - 2.330 / 0.161 (2.511 in ``shift``)
+     - 2.331 / 0.161 (2.512 in ``shift``)
      - 1.315 / 0.080
      - 0.893 / 0.048
 
@@ -1027,6 +1027,6 @@ over its target. The taps were padded to the latest tap of the placement
 estimate, whose clock wire resistance (0.63 ohm/um, fitted on r12's trunks
 with their met1 and met2 detours) made the far taps look later, against
 the near ones, than they extract on the new spine. With the clock wire
-values fitted on r13's spine nets, r14 padded with 323 buffers instead of
-490, its latest sink is a proxy manager register at 3.207 ns, and the skew
-came down to 0.313 ns.
+values fitted on r13's spine nets, r14 and r15 padded with 323 buffers
+instead of 490, the latest sink is a proxy manager register at 3.207 ns,
+and the skew came down to 0.310 ns (r15; 0.313 ns in r14).
