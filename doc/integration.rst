@@ -331,7 +331,8 @@ own checks.
      - the final layout, with the kit's SRAM layouts merged
    * - abstract LEF
      - outline, signal pins (met2 north and south, met3 west), VDD and VSS
-       pins on met4, obstructions on met1 to met4
+       pins on the met4 straps, VDD pins on the 117 met5 straps over the
+       SRAMs, obstructions on met1 to met4 only
    * - Liberty
      - one view for each corner (ss 1.60 V 100 C, tt 1.80 V 25 C, ff
        1.95 V -40 C), each written with only its own corner loaded. Arcs
