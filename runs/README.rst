@@ -5,7 +5,7 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss 1.60 V 100 C in the ``func`` mode with placement parasitics and ideal
 clocks, unless the row or the record says otherwise. ``signoff.csv`` holds
-the figures that sign-off recorded for r14, written over those of the
+the figures that sign-off recorded for r15, written over those of the
 earlier passes, whose main figures stand in their records. Hold before the clock tree is
 listed for information only.
 
@@ -148,6 +148,17 @@ listed for information only.
      - full pass from an empty build: GDS and SIGNOFF PASS, both modes,
        ss, tt and ff (extracted, propagated clocks)
      - +0.044 (func ss)
+     - 0
+     - +0.100 (least over modes and corners)
+     - 0
+     - 0 router, 0 sign-off
+     - 46.32%, 0.6833 mm2 of cells
+   * - `r15 <r15_release.rst>`_
+     - ``2f1ae71``
+     - clean ``make signoff`` from an empty build for release 1.0: GDS
+       and SIGNOFF PASS, both modes, ss, tt and ff (extracted, propagated
+       clocks)
+     - +0.011 (func ss)
      - 0
      - +0.100 (least over modes and corners)
      - 0

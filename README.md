@@ -9,107 +9,144 @@ directions, and checks and regenerates the CRC. Each direction moves one
 tables, rewrite and CRC, an exchange tracker, a proxy manager and a staging
 buffer, with an AHB-Lite slave for configuration, counters and table access.
 It is hardened flat in sky130hd with OpenROAD-flow-scripts and eight kit
-SRAMs, to be signed off at ss 1.60 V 100 C, tt and ff in the `func` and
+SRAMs, and signed off at ss 1.60 V 100 C, tt and ff in the `func` and
 `shift` modes.
 
-![Final layout of the closure pass (run r13): routing on met1 blue, met2 red, met3 green, met4 orange, the VDD straps over the SRAMs on met5 purple](runs/layout.png)
+![Final layout of run r15: routing on met1 blue, met2 red, met3 green, met4 orange, the VDD straps over the SRAMs on met5 purple](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen, and the closure pass
-(run r13) has reached GDS and a sign-off verdict in both modes at ss, tt and
-ff, where it ended SIGNOFF OPEN. Four items are open in
-`signoff/pending`: one setup endpoint at ss (-0.101 ns), one AHB read data
-output at ss (-0.018 ns), one SRAM output pin over its capacitance limit,
-and our own clock check's `clk_core` skew of 0.613 ns against 0.6 ns. Routing, DRC, LVS, antennas, the power grid, static
-IR drop, hold in both modes at every corner and every other timing check
-pass.
+## Release
+
+**Release 1.0**, from commit `2f1ae71`, is signed off. Run r15, one
+`make signoff` at 10 threads on a clean clone of that commit with an empty
+build folder, ended **SIGNOFF PASS** at `tlp` (28 checks passed), and the
+project's own checks passed (7 of 7). `signoff run signoff/tlp.toml
+--release` on r15's build, from the project's checkout, then ended
+**SIGNOFF PASS** with the release bars applied (30 checks passed, the
+comparison with the locked limits and with `runs/signoff.csv` among them).
+Nothing is on the pending list (`signoff/pending`). The commits
+after `2f1ae71` change documents, run records, `runs/signoff.csv` and the
+pending list only.
 
 ## Targets and results
 
-Flow and sign-off figures come from the closure pass (run r13), built from
-commit `f0285b4`; bench figures from the same RTL. The later commits change
-documents, run records, `signoff/pending` and the report scripts only. runs/ has each record, r09 the first pass and r12 the second.
+Every figure below comes from run r15 (`2f1ae71`). The bench, coverage and
+mutant figures are sign-off's, on the frozen RTL, in the same run. runs/
+has the record of every pass. Run r14, the same flow whose first try
+stopped in the ECO stage, also ended SIGNOFF PASS, with setup at ss of
++0.044 ns; detailed routing does not repeat exactly at a fixed thread
+count, and the two layouts differ in detail.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| up / down throughput | at least 425 MB/s | 633.8 / 633.7 MB/s | bench, capacity run |
-| up / down latency | at most 16 cycles | 14.5 / 15.5 cycles | bench, latency run |
-| coverage | 90% of lines and branches | 98.3% / 97.0% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| setup, `func` | met at ss, tt, ff | -0.101 ns at ss (1 endpoint) and -0.018 ns at one AHB output; +2.760 tt, +3.723 ff | r13 |
-| hold, `func` | met at ss, tt, ff | +0.428 ss, +0.206 tt, +0.072 ns ff | r13 |
-| setup, `shift` | met | +4.305 ns at ss | r13 |
-| hold, `shift` | met | +0.342 ss, +0.206 tt, +0.100 ns ff | r13 |
-| clock insertion / skew, `clk_core` | 3.8 / 0.6 ns | 3.536 / 0.613 ns at ss (3.716 in `shift`), 1.996 / 0.323 tt, 1.348 / 0.209 ff | r13, own check |
-| clock insertion / skew, loop clocks | 3.0 / 0.5 ns | 2.630 / 0.231 ns (`clk_lrx`), 2.346 / 0.159 ns (`clk_ltx`) at ss; 2.810 and 2.528 ns in `shift` | r13, own check |
-| port skew | 0.5 ns (`clk_core`), 1.2 ns (`clk_scan`, shift) | 0.294 ns and 1.020 ns at ss | r13 |
-| clock pin slew at tt | 150 ps | 133 ps at register clock pins (sign-off), 141 ps at SRAM clock pins (own check) | r13 |
-| slew, capacitance | Liberty and SDC limits | slew met; 1 pin over capacitance (`u_xchg` `dout1[0]`, 43.3 fF against 27.6 fF at ss) | r13 |
-| hold buffers | under 8% of cell area | 0.41% (279 cells: 8 shift, 0 SRAM, 271 functional) | r13, own check |
-| utilization | 46% at the frozen outline | 46.37% (outline held: die 5,165.80 x 1,158.72 um) | r13, own check |
-| routing, DRC, LVS | clean | router 0, sign-off routing, DRC and LVS pass | r13 |
-| antennas | none | none (3,846 diodes, r12: 9,236) | r13 |
-| static IR drop | under 3% on each rail | 0.05% on VDD (0.8 mV), 1.66% on VSS (29.9 mV), at tt with the workload's activity and 6 mW per SRAM | r13 |
-| power | | 159.8 mW at tt, 79.5 mW of it in the SRAMs | r13, workload activity |
-| scan chains | every chain flushes | 8 of 8 | r13, own check |
-| control outputs after reset | never unknown | 30 of 30 known | own check |
-| FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` |
-| protocol models | no counterexample | both pass after seven fixes | `make model` |
+| up / down throughput | at least 425 MB/s | 633.8 / 633.7 MB/s | r15, sign-off bench, capacity run |
+| up / down latency | at most 16 cycles | 14.5 / 15.5 cycles | r15, sign-off bench, latency run |
+| coverage | 90% of lines and branches | 98.3% / 97.0% | r15, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, sign-off mutants |
+| setup, `func` | met at ss, tt, ff | +0.011 ns ss, +2.905 tt, +3.787 ff | r15 |
+| hold, `func` | met at ss, tt, ff | +0.320 ns ss, +0.206 tt, +0.100 ff | r15 |
+| setup, `shift` | met | +4.390 ns at ss | r15 |
+| hold, `shift` | met | +0.391 ns ss, +0.206 tt, +0.100 ff | r15 |
+| clock insertion / skew, `clk_core` | 3.8 / 0.6 ns | 3.207 / 0.310 ns at ss (3.387 in `shift`), 1.818 / 0.198 tt, 1.235 / 0.142 ff | r15, own check |
+| clock insertion / skew, loop clocks | 3.0 / 0.5 ns | 2.691 / 0.205 ns (`clk_lrx`), 2.331 / 0.161 ns (`clk_ltx`) at ss; 2.870 and 2.512 ns in `shift` | r15, own check |
+| port skew | 0.5 ns (`clk_core`), 1.2 ns (`clk_scan`, shift) | 0.164 ns and 0.802 ns at ss | r15 |
+| clock pin slew at tt | 150 ps | 136 ps (sign-off at register clock pins; own check with the SRAM clock pins) | r15 |
+| slew, capacitance | Liberty and SDC limits | met at every corner and mode | r15 |
+| hold buffers | under 8% of cell area | 0.35% (241 cells: 7 shift, 0 SRAM, 234 functional) | r15, own check |
+| utilization | 46% at the frozen outline | 46.32% (die 5,165.80 x 1,158.72 um held) | r15, own check |
+| routing, DRC, LVS | clean | router 0; sign-off routing, DRC (236 rules) and LVS pass | r15 |
+| antennas | none | none (3,593 diodes) | r15 |
+| static IR drop | under 3% on each rail | 0.05% on VDD (0.8 mV), 1.66% on VSS (29.9 mV), at tt with the workload's activity and 6 mW per SRAM | r15 |
+| power | | 159.2 mW at tt, 79.5 mW of it in the SRAMs | r15, workload activity |
+| scan chains | every chain flushes | 8 of 8 | r15, own check |
+| control outputs after reset | never unknown | 30 of 30 known | r15, own check |
+| FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` in CI on `6affe10` |
+| protocol models | no counterexample | both pass after seven fixes | `make model` on the models of `f61ee5e` |
 
 ## What is closed and what is open
 
 Closed: the specification (RTL frozen, section RTL freeze), the interface
 specification, the physical plan, the integration notes and the protocol
-models (all in doc/); the whole RTL at full size; the self-checking bench
-with coverage and mutants in CI; constraints of both modes; the flow from
-RTL to GDS at the frozen outline (synthesis, floorplan with the SRAM VDD
-straps on met5, scan, placement with its own repair, our own clock trees,
-routing, a scripted ECO stage, fill, GDS); `make signoff`, which runs
-sign-off and the project's own checks; and `make handoff`, which writes the
-hand-off views and checks their ports. Since the second pass (run r12),
-the SRAM supply, DRC, LVS, IR drop, antennas, hold at every corner and
-mode, clock pin slew, the port buffers and the outline are closed (run
-r13).
+models (all in doc/); the RTL at full size; the self-checking bench with
+coverage and mutants; the constraints of both modes; the flow from RTL to
+GDS at the frozen outline (synthesis, floorplan with the SRAM VDD straps on
+met5, scan, placement with its own repair, our own clock trees, routing,
+the timing ECO on extracted parasitics, fill, GDS); `make signoff`; and
+`make handoff` with its port check. Since run r13 the last three sign-off
+items (one setup endpoint, one AHB output, one SRAM output load) and our
+clock check's `clk_core` skew are closed: the ECO's repair works again, and
+the clock tree is padded on an estimate fitted to r13's extracted spine
+(run records r13e, r14 and r15).
 
-Open, each with its figure in `signoff/pending`. The first `make signoff`
-of run r13 ended with SIGNOFF FAIL, because the rows of r12 no longer
-matched what failed; with the rows brought up to date, a second sign-off
-run on the same layout ended with SIGNOFF OPEN: 27 checks passed, slack and electrical are open.
+Open, and weaknesses that we know of:
 
-- Setup at ss in `func`: one endpoint at -0.101 ns (the down path's proxy
-  register into the proxy manager's release flag) and one AHB read data
-  output at -0.018 ns. The ECO stage's repair on extracted parasitics meets
-  both in its own view with three upsizes, but its detailed route stops on
-  a pin that has no access point left (DRT-1231). Three attempts missed
-  (runs/r13_closure.rst), so the ECO's repair is off in the build and the
-  stage only extracts and reports.
-- One SRAM output (`u_xchg` `dout1[0]`) drives 43.3 fF against its 27.6 fF
-  limit at ss; the same ECO repair buffers it.
-- `clk_core` skew 0.613 ns at ss against 0.6 ns (own check). The latest
-  sink is on a padded tap: the taps were padded on an estimate whose clock
-  wire resistance, fitted on r12's detouring trunks, reads the far taps
-  too late for the new double-spaced spine. Insertion is within 3.8 ns in
-  both modes (3.716 ns in `shift`).
+- Setup at ss has 0.011 ns to spare in r15 (0.044 ns in r14), at an AHB
+  read data output. The ECO's repair read +0.103 ns in its own view both
+  times, and the rerouted layout extracted 0.06 to 0.09 ns less; which
+  nets lose that time was not traced.
+- In r14 and r15 the ECO's detailed route stopped on the reset pins of the
+  same two flops, which the repair did not touch (DRT-1231), and the stage
+  cleared their nets and routed again. Why those pins lose their
+  access point was not traced.
+- Three mutants survive the bench, and each wants a better test: a
+  constant inverted in the tracker's `busy_now` logic
+  (`tlp_xchg_tracker.sv`, line 500), `u_dn_path.slot_els_request_q` never
+  reset, and `u_dn_path.late_wanted_q` stuck at 1. The mutant scores are
+  above their bars (28 of 30, 19 of 20).
+- The SRAMs have a typical-only timing and power model, so every path
+  through them and their power are estimates at ss and ff, and LVS and DRC
+  treat them as the kit's black boxes.
+- Sign-off's DRC left metal density out. Static IR was analysed at tt
+  only, with ideal supplies at our feed points.
+- The hand-off views have not been read into a chip's flow.
 
 The protocol models (`make model`) run outside CI. They found seven faults
 in the plan as first specified, all fixed in the specification and the RTL
 (Protocol models, section Findings).
 
-## Using it
+## Hand-off
 
-The project needs the machine's `signoff` command (the project's sign-off),
+`make handoff`, after `make signoff`, writes the views of the final layout
+into `build/handoff` and checks their ports against the RTL top. The
+integration notes (in doc/) tell the chip team how to place,
+power, clock, time and test the block with them, and what was run and what
+was not.
+
+| view | file |
+|---|---|
+| GDS with fill, as sign-off reads it | `tlp.gds` |
+| abstract LEF: outline, pins, VDD and VSS on the met4 straps and VDD on the met5 straps over the SRAMs, obstructions on met1 to met4 only | `tlp.lef` |
+| Liberty at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, each written with only its corner loaded; the arcs carry no OCV derate | `tlp_ss_100C_1v60.lib`, `tlp_tt_025C_1v80.lib`, `tlp_ff_n40C_1v95.lib` |
+| Verilog netlist, without and with supply pins | `tlp.v`, `tlp_power.v` |
+| SPEF at each corner | `tlp_ss_100C_1v60.spef`, `tlp_tt_025C_1v80.spef`, `tlp_ff_n40C_1v95.spef` |
+| SDC of each mode at the block's boundary | `tlp_func.sdc`, `tlp_shift.sdc` |
+| hold buffers by cause, against 8% of standard-cell area | `hold_buffers.rpt` |
+
+On run r15's layout, `make handoff` on the same clean clone built every
+view in 6 minutes, and the port check passed: 36 ports and 408 bits in the
+LEF, each Liberty view and both netlists, 117 met5 VDD pin shapes, each on a
+VDD track, and no obstruction above met4.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off: only its SIGNOFF PASS counts as signed off. It also needs
 Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD,
-OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, sky130A in `$PDK_ROOT`,
-SymbiYosys with z3, and for the models Debian's `rumur`.
+OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, sky130A with
+sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`, SymbiYosys with z3,
+and for the models Debian's `rumur`.
+
+## Using it
 
 | command | does |
 |---|---|
 | `bash .ci/run` | the landing checks: bench, coverage and mutants through `signoff`, the four-state check, the FIFO proof, the flow through detailed placement with its checks, early sign-off on the placed database and the floorplan check; ends with `ci: N passed, N failed` |
-| `make signoff` | the whole flow to GDS (our own clock tree step in place of the flow's), then `signoff run signoff/tlp.toml` and the project's own checks (scan shift simulation, four-state check, shift-mode false-path proof, clock insertion and skew, hold buffers, utilization); ends with `signoff: N passed, N failed` |
+| `make signoff` | the whole flow to GDS (our own clock tree step in place of the flow's, and a timing ECO on extracted parasitics), then `signoff run signoff/tlp.toml` and the project's own checks (scan shift simulation, four-state check, shift-mode false-path proof, clock insertion and skew, hold buffers, utilization); ends with `signoff: N passed, N failed` |
+| `make handoff` | the hand-off views above, then their port check |
 | `make bench` | `signoff run signoff/tlp.toml --only lock,design,bench` |
 | `make formal` | the FIFO pointer proofs |
 | `make model` | both Murphi models (installs rumur) |
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages; each reruns only when the content of its inputs changes |
 | `make check-flow`, `make check-floorplan`, `make early` | the flow's own checks and early sign-off |
-| `make handoff` | the hand-off views of the final layout in `build/handoff` (GDS, abstract LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at each corner, SDC of each mode, hold buffers by cause), then the port check of the views against the RTL top |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. A whole `make signoff`
+took about 2 hours 26 minutes (run r15) on 10 threads.
