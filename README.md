@@ -23,9 +23,9 @@ project's own checks passed (7 of 7). `signoff run signoff/tlp.toml
 --release` on r15's build, from the project's checkout, then ended
 **SIGNOFF PASS** with the release bars applied (30 checks passed, the
 comparison with the locked limits and with `runs/signoff.csv` among them).
-Nothing is on the pending list (`signoff/pending`). The commits
-after `2f1ae71` change documents, run records, `runs/signoff.csv` and the
-pending list only.
+Nothing is on the pending list (`signoff/pending`). The commits after
+`2f1ae71` change documents, run records and the script that writes their
+sign-off excerpts, `runs/signoff.csv` and the pending list only.
 
 ## Targets and results
 
