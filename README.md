@@ -59,7 +59,7 @@ count, and the two layouts differ in detail.
 | power | | 159.2 mW at tt, 79.5 mW of it in the SRAMs | r15, workload activity |
 | scan chains | every chain flushes | 8 of 8 | r15, own check |
 | control outputs after reset | never unknown | 30 of 30 known | r15, own check |
-| FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` in CI on `6affe10` |
+| FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` in CI on `95a94c5` |
 | protocol models | no counterexample | both pass after seven fixes | `make model` on the models of `f61ee5e` |
 
 ## What is closed and what is open
