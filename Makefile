@@ -154,7 +154,7 @@ check-flow: place-gp
 bench:
 	signoff run signoff/tlp.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# FIFO pointer proof at every depth
+# FIFO pointer proofs and the down path proofs
 formal:
 	FORMAL_WORK=$(BUILD)/formal tests/formal/run.sh
 

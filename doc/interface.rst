@@ -334,6 +334,12 @@ Where requests meet
      - The sequencer orders them. An operation on a slot with an operation
        in flight takes that operation's result instead of reading the
        macro, so each update sees the previous one.
+   * - walk and an entry added behind it
+     - An exchange or login entry added after the walk has passed its slot
+       keeps its proxy assigned (``PROXY_ASSIGNED``) at least to the end of
+       the following pass, in which the walk sees the entry. This holds even
+       when the frame was decided in the pass before, as for an up frame cut
+       after word 2, whose tracker event waits for the next sof.
    * - both directions on one tracker entry
      - Events are taken in order of arrival, the down event first in a tie.
        Each is a whole read-modify-write.
@@ -348,12 +354,16 @@ Where requests meet
    * - ``rst_core_n`` and transfers
      - ``xbi_ready`` low, ``xbo_valid`` low, AHB without effect. ``ltx``
        ends its open frame with EOFa. ``lrx`` frames are dropped and their
-       credits returned.
+       credits returned. A frame that the reset cuts on ``xbi`` leaves
+       no header fields behind, so whether the first frame after the reset
+       is a PLOGI follows from its own words alone.
    * - ``rst_lrx_n`` and transfers
      - ``lrx_credit`` low and ``lrx`` words ignored. ``xbo`` ends its open
        frame with EOFa.
    * - ``rst_ltx_n`` and transfers
-     - ``ltx_valid`` low. The core discards the rest of the cut frame.
+     - ``ltx_valid`` low. The core discards the rest of the cut frame. Its
+       close, which can come after the reset, sets ``closed`` on no later
+       sof word.
    * - first cycle after a reset ends
      - A port behind a reset synchronizer ignores a transfer at the first
        two edges of its clock after release and accepts one from the fourth

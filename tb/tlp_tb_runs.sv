@@ -2138,6 +2138,89 @@ package tlp_tb_runs_pkg;
       time_bit(bit_register(A_ASSIGNED, proxy), proxy[4:0], 1'b0, 8 * 512, "release after the last frame", elapsed);
     endtask
 
+    // An up frame cut after word 2 gives its tracker event only at the next
+    // sof. Here it is decided in one pass and opens its exchange in the next,
+    // after the walk has passed the slot. The opening alone must then keep the
+    // proxy through that pass and the following one, in which the walk sees
+    // the entry.
+    static task open_behind_walk();
+      bit [23:0] idle_host = 24'h0C2001;
+      bit [23:0] host = 24'h0C2002;
+      bit [7:0] idle;
+      bit [7:0] proxy;
+      bit [15:0] ox_id;
+      bit [31:0] value;
+      bit known;
+      tb_frame opening;
+      realtime start;
+      realtime next_frame;
+      real elapsed;
+      ahb_write(A_AGE_LIMIT, 32'h1);
+      ahb_write(A_WALK_INTERVAL, 32'h0);
+
+      // two proxies without tracker entries
+      send_down(els_request(ELS_PLOGI, device_address(DEV_E), idle_host, 16'h7A01));
+      idle = model.last_proxy;
+      send_down(els_request(ELS_PLOGI, device_address(DEV_E), host, 16'h7A40));
+      proxy = model.last_proxy;
+      check(idle != proxy && model.last_reason == FWD, "open behind walk: the two PLOGIs did not get two proxies");
+      wait_quiet();
+      send_up(els_reply(ELS_LS_RJT, private_address(idle), private_address(DEV_E), 16'h7A01, 16'h0500));
+      send_up(els_reply(ELS_LS_RJT, private_address(proxy), private_address(DEV_E), 16'h7A40, 16'h0500));
+      wait_quiet();
+      check(!model.hold[proxy], "bench: open behind walk: the PLOGIs collide in the tracker");
+      check_hold_registers();
+
+      // The idle proxy's release marks a pass end. The other proxy carries a
+      // frame every 150 cycles until then.
+      start = $realtime;
+      next_frame = $realtime;
+      forever begin
+        if ($realtime >= next_frame) begin
+          send_down(data_frame(device_address(DEV_E), host, 16'h7B00, 1'b0, 1, 2));
+          next_frame = $realtime + 150.0 * core_period;
+        end
+        ahb_read(bit_register(A_ASSIGNED, idle), value);
+        if (!value[idle[4:0]]) begin
+          break;
+        end
+        if (($realtime - start) / core_period > 4.0 * PASS_CYCLES) begin
+          fail("open behind walk: the idle proxy was not released");
+          break;
+        end
+        cycles(2);
+      end
+      model.release_proxy(idle);
+
+      // Decided about half a pass after that pass end, opened about half a
+      // pass into the next one. The walk reaches slot 96 about 100 cycles
+      // into a pass, so after any release made at the pass end. A lone short
+      // frame cannot outrun the event queues, so the model's tracker stays
+      // exact.
+      known = model.tracker_known;
+      ox_id = ox_for_slot(proxy, DEV_E, 96, 7'h3D, 1'b1);
+      opening = data_frame(private_address(proxy), private_address(DEV_E), ox_id, 1'b0, 0, 4);
+      opening.data = opening.data[0:2];
+      opening.ctl = opening.ctl[0:2];
+      cycles(250);
+      wait_credit();
+      send_up(opening, 1'b1, 1'b0, 0);
+      cycles(510);
+      send_up(data_frame(private_address(proxy), private_address(DEV_E), ox_id, 1'b0, 1, 2), 1'b0, 1'b0, 0);
+      time_bit(bit_register(A_ASSIGNED, proxy), proxy[4:0], 1'b0, 6 * 512, "release after an exchange opened behind the walk", elapsed);
+      $display("aging: proxy released %0.0f cycles after an exchange opened behind the walk (pass %0.0f cycles)",
+               elapsed, PASS_CYCLES);
+      check(elapsed >= PASS_CYCLES && elapsed <= 4.0 * PASS_CYCLES,
+            $sformatf("proxy released %0.0f cycles after an exchange of it opened behind the walk, expected one to four passes", elapsed));
+      wait_quiet();
+      model.tracker_known = known;
+      model.release_proxy(proxy);
+      model.age_out(96);
+      check_tracker();
+      check_proxy_registers();
+      check_counters("open behind walk");
+    endtask
+
     // Frames of a host whose proxy is about to be released either hit, or
     // miss once the proxy is releasing. Either way the proxy is released once
     // the host is idle again.
@@ -2292,6 +2375,8 @@ package tlp_tb_runs_pkg;
       ahb_write(A_WALK_INTERVAL, 32'h0);
       release_races();
       two_logins_one_logout();
+      wait_all_released(8 * 512, 1'b1);
+      open_behind_walk();
       wait_all_released(8 * 512, 1'b1);
     endtask
 

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Elastic FIFO pointer proofs at every depth from 8 to 24
+# Elastic FIFO pointer proofs at every depth from 8 to 24, the down path's
+# header decode after rst_core_n, and its late close from staging
 set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -8,3 +9,5 @@ mkdir -p "$work"
 
 cd "$here"
 sby -f -j 4 --prefix "$work/efifo_gray" efifo_gray.sby
+sby -f --prefix "$work/dn_header_reset" dn_header_reset.sby
+sby -f --prefix "$work/dn_late_close" dn_late_close.sby

@@ -87,11 +87,18 @@ Open, and weaknesses that we know of:
   same two flops, which the repair did not touch (DRT-1231), and the stage
   cleared their nets and routed again. Why those pins lose their
   access point was not traced.
-- Three mutants survive the bench, and each wants a better test: a
-  constant inverted in the tracker's `busy_now` logic
-  (`tlp_xchg_tracker.sv`, line 500), `u_dn_path.slot_els_request_q` never
-  reset, and `u_dn_path.late_wanted_q` stuck at 1. The mutant scores are
-  above their bars (28 of 30, 19 of 20).
+- Three mutants survived the r15 bench: a constant inverted in the
+  tracker's `busy_now` logic (`tlp_xchg_tracker.sv`, line 500),
+  `u_dn_path.slot_els_request_q` never reset, and `u_dn_path.late_wanted_q`
+  stuck at 1. The aging run now catches the first, with an exchange that
+  opens after the walk has passed its slot. The other two change no
+  output, which sign-off's own proof leaves undecided. `make formal` proves
+  both harmless. The PLOGI decode reads `slot_els_request_q` only after a
+  sof has written it. A k-induction proof on the down path and its staging
+  buffer, wired as in the top, shows that `late_wanted_q` is high in every
+  cycle in which a late close arrives outside a loop transmit reset, which
+  is the only place where it is read. That proof rests on invariants of the
+  staging ring that are proved with it.
 - The SRAMs have a typical-only timing and power model, so every path
   through them and their power are estimates at ss and ff, and LVS and DRC
   treat them as the kit's black boxes.
@@ -139,11 +146,11 @@ and for the models Debian's `rumur`.
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the landing checks: bench, coverage and mutants through `signoff`, the four-state check, the FIFO proof, the flow through detailed placement with its checks, early sign-off on the placed database and the floorplan check; ends with `ci: N passed, N failed` |
+| `bash .ci/run` | the landing checks: bench, coverage and mutants through `signoff`, the four-state check, the formal proofs, the flow through detailed placement with its checks, early sign-off on the placed database and the floorplan check; ends with `ci: N passed, N failed` |
 | `make signoff` | the whole flow to GDS (our own clock tree step in place of the flow's, and a timing ECO on extracted parasitics), then `signoff run signoff/tlp.toml` and the project's own checks (scan shift simulation, four-state check, shift-mode false-path proof, clock insertion and skew, hold buffers, utilization); ends with `signoff: N passed, N failed` |
 | `make handoff` | the hand-off views above, then their port check |
 | `make bench` | `signoff run signoff/tlp.toml --only lock,design,bench` |
-| `make formal` | the FIFO pointer proofs |
+| `make formal` | the FIFO pointer proofs, and the down path's header decode after `rst_core_n` and its late close from staging |
 | `make model` | both Murphi models (installs rumur) |
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | flow stages; each reruns only when the content of its inputs changes |
 | `make check-flow`, `make check-floorplan`, `make early` | the flow's own checks and early sign-off |
