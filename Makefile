@@ -111,7 +111,7 @@ route: grt
 # The ECO reads parasitics extracted in a session before it and is timed on
 # new ones in a session after it, since extraction drops the router's
 # patches from the database in memory
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_paths.tcl
 
 eco: route
 	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb $(SDC) flow/config.mk flow/rc.tcl flow/route.mk flow/eco.mk $(ECO_SCRIPTS),\

@@ -12,7 +12,9 @@ load_design 5_2_route_drt.odb 3_place.sdc
 estimate_parasitics -global_routing
 set round before
 source flow/eco_timing.tcl
+source flow/eco_paths.tcl
 lassign [report_eco before] setup_before hold_before slew_before cap_before
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/5_3_eco_paths_view* $::env(REPORTS_DIR)/5_3_eco_touched.txt]
 
 # Repair only where the stage is switched on (TLP_ECO_REPAIR, flow/route.mk)
 # and something misses. The routed database is written unchanged otherwise.
@@ -51,6 +53,40 @@ if {$repair && $misses} {
     report_eco "after setup repair"
     repair_timing -hold {*}$margins -verbose
     report_eco "after hold repair"
+
+    # Changed nets on their extracted wires
+    # The repair times every net that it changes on its global route from then
+    # on, and on run r15's layout that estimate read the AHB read data 0.14 ns
+    # faster than the same cells on their extracted wires. A resized or
+    # swapped cell keeps its nets and their guides, and the router lays them
+    # again much as before, so the extracted parasitics are read once more
+    # and the repair is judged on them. It must clear its margin there by the
+    # tolerance that rerouting may cost (TLP_ECO_VIEW_TOLERANCE). Where it
+    # falls short, the next pass aims over the margin by the shortfall, which
+    # is what the estimate missed. Only the nets of new cells stay on the
+    # estimate.
+    set setup_aim $::env(TLP_ECO_SETUP_MARGIN)
+    set setup_view_target [expr {$::env(TLP_ECO_SETUP_MARGIN) + $::env(TLP_ECO_VIEW_TOLERANCE)}]
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        foreach {corner file} $spef_files {
+            read_spef -corner $corner $file
+        }
+        lassign [report_eco "pass $pass, changed nets on their extracted wires"] \
+            setup_view hold_view slew_view cap_view
+        if {$setup_view >= $setup_view_target && $hold_view >= $::env(TLP_ECO_HOLD_MARGIN)} {
+            break
+        }
+        if {$pass == 5} {
+            puts [format "eco: the view on extracted wires stays %.3f ns short of %.3f ns after five passes" \
+                [expr {$setup_view_target - $setup_view}] $setup_view_target]
+            break
+        }
+        set setup_aim [expr {$setup_aim + max(0.0, $::env(TLP_ECO_SETUP_MARGIN) - $setup_view)}]
+        puts [format "eco: pass %d aims at %.3f ns of setup on the estimate" [expr {$pass + 1}] $setup_aim]
+        repair_timing -setup -setup_margin $setup_aim -hold_margin $::env(TLP_ECO_HOLD_MARGIN) -verbose
+        repair_timing -hold {*}$margins -verbose
+    }
+    write_eco_paths view
 
     # Only new and resized cells move in legalization
     foreach inst [$block getInsts] {
@@ -134,36 +170,106 @@ if {$repair && $misses} {
     }
     set added [expr {[llength [$block getInsts]] - [dict size $old_cells]}]
     puts "eco: $added cells added, [dict size $touched] nets touched, $cleared routed nets cleared"
+    set channel [open $::env(REPORTS_DIR)/5_3_eco_touched.txt w]
+    puts $channel [join [lsort [dict keys $touched]] \n]
+    close $channel
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
         lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-    # The router can stop on pins of untouched nets, with no access point
-    # (DRT-1231), several at once with many threads. Those nets' wires are
-    # then cleared too, and the route is run again. On run r13's layout it
-    # stopped so on a reset pin over 400 um from the nearest changed cell,
-    # and one round routed it clean.
+    # The detailed route stored a wire that crossed an edge of the router's
+    # first-pass tiles (seven gcells) as two segments with a bare end on that
+    # edge, and a router that reads routed wires back takes a bare end on a
+    # pin for that pin's connection. Where the end lies on a pin that reaches
+    # just past the edge (55 nm of the met1 RESET_B bar of sdfrbp_1 in runs
+    # r14 and r15), the tile beyond holds none of the pin's access points,
+    # and the router stops with DRT-1231. The nets of those pins are routed
+    # again before each route. A stop on any other pin still clears that
+    # pin's net and routes again, and the log names it.
     proc route_eco {route_args} {
+        set block [ord::get_db_block]
+
+        # Tile edges of the first pass
+        set grid [$block getGCellGrid]
+        set edges [dict create]
+        foreach axis {X Y} {
+            set lines [$grid getGrid$axis]
+            for {set i 0} {$i < [llength $lines]} {incr i 7} {
+                dict set edges $axis,[lindex $lines $i] 1
+            }
+        }
+
+        # Bare wire ends on a tile edge that lie on a pin of the same net
+        set edge_nets [dict create]
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set decoder [odb::new_dbWireDecoder]
+            $decoder begin [$net getWire]
+            set ends {}
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                    lassign [$decoder getPoint_ext] x y extension
+                    if {$extension == 0 && ([dict exists $edges X,$x] || [dict exists $edges Y,$y])} {
+                        lappend ends [list [$decoder getLayer] $x $y]
+                    }
+                }
+            }
+            odb::delete_dbWireDecoder $decoder
+            foreach end $ends {
+                lassign $end layer x y
+                foreach iterm [$net getITerms] {
+                    set box [[$iterm getInst] getBBox]
+                    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+                        continue
+                    }
+                    foreach geometry [$iterm getGeometries] {
+                        lassign $geometry shape_layer rect
+                        if {$shape_layer eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax] &&
+                            [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                            dict lappend edge_nets [$net getName] [$iterm getName]
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        dict for {name pins} $edge_nets {
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+            puts "eco: [join [lsort -unique $pins] {, }] has a wire end on a tile edge, its net $name is routed again"
+        }
+        puts "eco: [dict size $edge_nets] nets with a wire end on a pin at a tile edge are routed again"
+
+        # Only what the router prints from here on is searched for stopped pins
         set log $::env(LOG_DIR)/5_3_eco.log
+        set start [expr {[file exists $log] ? [file size $log] : 0}]
+        set retried {}
         for {set round 1} {$round <= 8} {incr round} {
             if {![catch {detailed_route {*}$route_args} message]} {
+                if {$retried eq {}} {
+                    puts "eco: routed in one pass"
+                } else {
+                    puts "eco: pin-access retry used on: [join $retried {, }]"
+                }
                 return
             }
             if {![regexp {DRT-1231|does not have access point} $message] || ![file exists $log]} {
                 error $message
             }
 
-            # Every pin that the router named so far, as the log escapes it
-            # and the database stores it
+            # Every pin that the router named in this call, as the log
+            # escapes it and the database stores it
             set channel [open $log]
+            seek $channel $start
             set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $channel]]]
             close $channel
             set cleared 0
             foreach line $pins {
                 regexp {^Pin (\S+) } $line -> pin
-                set iterm [[ord::get_db_block] findITerm $pin]
+                set iterm [$block findITerm $pin]
                 if {$iterm eq "NULL"} {
                     error "eco: no pin $pin in the database after DRT-1231"
                 }
@@ -171,6 +277,7 @@ if {$repair && $misses} {
                 if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                     puts "eco: round $round, $pin has no access point, its net [$net getName] is routed again"
                     odb::dbWire_destroy [$net getWire]
+                    lappend retried $pin
                     incr cleared
                 }
             }
@@ -178,7 +285,7 @@ if {$repair && $misses} {
                 error "eco: DRT-1231 again with no routed net left to clear at [llength $pins] pins"
             }
         }
-        error "eco: detailed routing still stops on pin access after eight rounds"
+        error "eco: detailed routing still stops on pin access after eight rounds, retried on: [join $retried {, }]"
     }
     route_eco $route_args
 

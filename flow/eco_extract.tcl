@@ -25,3 +25,11 @@ foreach {corner name model} $::env(TLP_ECO_CORNER_FILES) {
 
 source flow/eco_timing.tcl
 report_eco "$round, extracted"
+
+# The repair's worst paths, extracted after rerouting
+source flow/eco_paths.tcl
+write_eco_paths $round
+set pairs $::env(REPORTS_DIR)/5_3_eco_paths_view.pairs
+if {$round eq "after" && [file exists $pairs]} {
+    write_eco_paths after_view $pairs
+}

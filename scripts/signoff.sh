@@ -50,6 +50,9 @@ step clock_tree scripts/clock_tree_check.sh "$final"
 # Hold buffers by cause against 8% of standard-cell area
 step hold_buffers scripts/hold_buffers.sh "$final"
 
+# The ECO's own view of its worst setup paths against their extraction
+step eco_view scripts/eco_view.sh
+
 # Standard cells, taps and SRAMs over the core
 step utilization scripts/utilization.sh "$final"
 

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Set the ECO's worst setup paths at ss beside the same paths after rerouting."""
+
+import argparse
+import json
+import sys
+
+
+def stages(check):
+    """Driver stages of a data path: (pin, cell, net, cell delay, wire delay, cap, slew)."""
+    points = check["source_path"]
+    launch = check.get("source_clock_path") or [points[0]]
+    result = []
+    for index, point in enumerate(points):
+        if "capacitance" not in point:
+            continue
+        previous = points[index - 1]["arrival"] if index else launch[-1]["arrival"]
+        following = points[index + 1] if index + 1 < len(points) else None
+        wire = following["arrival"] - point["arrival"] if following else 0.0
+        result.append({
+            "pin": point["pin"],
+            "cell": point["cell"].replace("sky130_fd_sc_hd__", ""),
+            "net": point.get("net", point["pin"]),
+            "cell_delay": (point["arrival"] - previous) * 1e9,
+            "wire_delay": wire * 1e9,
+            "cap": point["capacitance"] * 1e15,
+            "slew": point["slew"] * 1e9,
+        })
+    return result
+
+
+def load(name):
+    with open(name) as handle:
+        reports = json.load(handle)
+    paths = []
+    for report in reports:
+        checks = report.get("checks", [])
+        if not checks:
+            sys.exit(f"eco_paths: {name}: a path report holds no path")
+        paths.append(min(checks, key=lambda check: check["slack"]))
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("view", help="paths of the repair's view (JSON)")
+    parser.add_argument("after", help="the same start and end points after rerouting (JSON)")
+    parser.add_argument("--touched", help="nets that the ECO routed again, one per line")
+    parser.add_argument("--tolerance", type=float, help="largest loss per path in ns; more fails")
+    parser.add_argument("--nets", type=int, default=20, help="how many nets to list")
+    args = parser.parse_args()
+
+    view = load(args.view)
+    after = load(args.after)
+    if len(view) != len(after) or not view:
+        sys.exit(f"eco_paths: {len(view)} paths in the view and {len(after)} after rerouting")
+    touched = set()
+    if args.touched:
+        with open(args.touched) as handle:
+            touched = {line.strip() for line in handle if line.strip()}
+
+    print(f"{'startpoint':44} {'endpoint':34} {'view':>7} {'after':>7} {'loss':>7}")
+    losses = {}
+    worst_loss = 0.0
+    for before_check, after_check in zip(view, after):
+        if (before_check["startpoint"], before_check["endpoint"]) != (after_check["startpoint"], after_check["endpoint"]):
+            sys.exit(f"eco_paths: paths differ: {before_check['endpoint']} and {after_check['endpoint']}")
+        loss = (before_check["slack"] - after_check["slack"]) * 1e9
+        worst_loss = max(worst_loss, loss)
+        print(f"{before_check['startpoint'][:44]:44} {before_check['endpoint'][:34]:34} "
+              f"{before_check['slack'] * 1e9:+7.3f} {after_check['slack'] * 1e9:+7.3f} {loss:+7.3f}")
+
+        # Each net once per path, by its driver
+        view_stages = {stage["net"]: stage for stage in stages(before_check)}
+        for stage in stages(after_check):
+            old = view_stages.get(stage["net"])
+            if old is None:
+                continue
+            delta = (stage["cell_delay"] + stage["wire_delay"]) - (old["cell_delay"] + old["wire_delay"])
+            entry = losses.setdefault(stage["net"], {"view": old, "after": stage, "delta": delta, "paths": 0})
+            entry["paths"] += 1
+
+    print()
+    print(f"nets by delay lost after rerouting, driver stage and wire (ns, fF); * routed again by the ECO")
+    print(f"{'net':40} {'driver view -> after':28} {'cap':>13} {'slew':>13} {'cell':>13} {'wire':>13} {'lost':>7} paths")
+    for net, entry in sorted(losses.items(), key=lambda item: -item[1]["delta"])[:args.nets]:
+        old, new = entry["view"], entry["after"]
+        mark = "*" if net in touched else " "
+        print(f"{mark}{net[:39]:39} {old['cell'][:13]:>13} {new['cell'][:13]:>13} "
+              f"{old['cap']:6.1f} {new['cap']:6.1f} {old['slew']:6.3f} {new['slew']:6.3f} "
+              f"{old['cell_delay']:6.3f} {new['cell_delay']:6.3f} {old['wire_delay']:6.3f} {new['wire_delay']:6.3f} "
+              f"{entry['delta']:+7.3f} {entry['paths']:5d}")
+
+    if args.tolerance is not None:
+        verdict = "within" if worst_loss <= args.tolerance else "over"
+        print(f"\nworst loss {worst_loss:+.3f} ns, {verdict} the tolerance of {args.tolerance:.3f} ns")
+        if worst_loss > args.tolerance:
+            sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
