@@ -289,8 +289,13 @@ if {$repair && $misses} {
     }
     route_eco $route_args
 
-    # Rerouted long nets can break the antenna rule again
-    if {[check_antennas] > 0 && [repair_antennas]} {
+    # Rerouted long nets can break the antenna rule again. A larger ECO
+    # (1,758 nets rerouted on the detailed route of 10b69d8) left one net
+    # over the rule after one round of diodes, so up to three are made.
+    for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+        if {![repair_antennas]} {
+            break
+        }
         route_eco $route_args
     }
     puts "eco: [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log] antenna nets after rerouting"

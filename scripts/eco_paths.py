@@ -47,6 +47,8 @@ def main():
     parser.add_argument("after", help="the same start and end points after rerouting (JSON)")
     parser.add_argument("--touched", help="nets that the ECO routed again, one per line")
     parser.add_argument("--tolerance", type=float, help="largest loss per path in ns; more fails")
+    parser.add_argument("--target", type=float, default=None,
+                        help="view target in ns; a path that still clears it after rerouting may lose more")
     parser.add_argument("--nets", type=int, default=20, help="how many nets to list")
     args = parser.parse_args()
 
@@ -62,13 +64,18 @@ def main():
     print(f"{'startpoint':44} {'endpoint':34} {'view':>7} {'after':>7} {'loss':>7}")
     losses = {}
     worst_loss = 0.0
+    misses = 0
     for before_check, after_check in zip(view, after):
         if (before_check["startpoint"], before_check["endpoint"]) != (after_check["startpoint"], after_check["endpoint"]):
             sys.exit(f"eco_paths: paths differ: {before_check['endpoint']} and {after_check['endpoint']}")
         loss = (before_check["slack"] - after_check["slack"]) * 1e9
         worst_loss = max(worst_loss, loss)
+        miss = args.tolerance is not None and loss > args.tolerance and \
+            (args.target is None or after_check["slack"] * 1e9 < args.target)
+        misses += miss
         print(f"{before_check['startpoint'][:44]:44} {before_check['endpoint'][:34]:34} "
-              f"{before_check['slack'] * 1e9:+7.3f} {after_check['slack'] * 1e9:+7.3f} {loss:+7.3f}")
+              f"{before_check['slack'] * 1e9:+7.3f} {after_check['slack'] * 1e9:+7.3f} {loss:+7.3f}"
+              f"{'  over' if miss else ''}")
 
         # Each net once per path, by its driver
         view_stages = {stage["net"]: stage for stage in stages(before_check)}
@@ -92,9 +99,11 @@ def main():
               f"{entry['delta']:+7.3f} {entry['paths']:5d}")
 
     if args.tolerance is not None:
-        verdict = "within" if worst_loss <= args.tolerance else "over"
-        print(f"\nworst loss {worst_loss:+.3f} ns, {verdict} the tolerance of {args.tolerance:.3f} ns")
-        if worst_loss > args.tolerance:
+        print(f"\nworst loss {worst_loss:+.3f} ns against a tolerance of {args.tolerance:.3f} ns", end="")
+        if args.target is not None:
+            print(f" where a path ends below the view target of {args.target:.3f} ns", end="")
+        print(f": {misses} paths over")
+        if misses:
             sys.exit(1)
 
 
