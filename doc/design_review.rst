@@ -283,3 +283,62 @@ placement, which has no run record.
      - Kept, with the reason in the plan. The integration notes give each
        clock's insertion per mode and corner.
      - equivalence of the final netlist; integration notes
+
+Release 1.0 read as a hand-off
+==============================
+
+Release 1.0 was then read as a chip team reads a hand-off, against its own
+list of weaknesses. Each case below failed on release 1.0 (run r15) or on
+its rebuild (run r16), and release 1.1 (run r17) carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Three mutants survived the bench. With the constant in the walk's
+       ``busy_now`` inverted, a proxy whose exchange opens after the walk
+       has passed its slot (an up frame cut after word 2, decided in one
+       pass and opened in the next) is released at the end of that pass
+       while the exchange is open. The other two, a missing reset of
+       ``slot_els_request_q`` and ``late_wanted_q`` stuck at 1, were not
+       shown to be harmless.
+     - medium
+     - The interface specification states the walk's rule for an entry
+       added behind it, and the outcome after ``rst_core_n`` and
+       ``rst_ltx_n``. No RTL change.
+     - ``aging``: an exchange opened behind the walk; ``make formal``:
+       down path header decode after reset, late close from staging
+   * - H2
+     - Setup at ss had 0.011 ns left after the ECO, whose repair read
+       +0.103 ns. The repair timed the nets that it changed on their
+       global routes, which put 3 to 7 fF less on them than extraction,
+       so ``ahb_hrdata[24]`` lost 0.115 ns once rerouted. Any change of
+       the flow's inputs could have left the next run below zero.
+     - high
+     - The repair is judged with the changed nets on their extracted
+       wires and must clear its margin there by 0.03 ns, the tolerance
+       that rerouting may cost; short passes aim over the margin by the
+       shortfall.
+     - own check ``eco_view``; run r16 (trial), run r17
+   * - H3
+     - The ECO's route stopped with DRT-1231 on two reset pins that the
+       repair never touched, and only a retry routed them. The detailed
+       route had stored their wires with a bare end on a tile edge of the
+       router, over a pin whose access points all lie in the next tile.
+     - low
+     - Those nets are cleared before the ECO's route. The retry stays as a
+       fallback and the log names its pins.
+     - ECO stage log of run r17
+   * - H4
+     - The Liberty views had never been timed as a chip times them.
+     - medium
+     - A parent that instantiates the block once from each view and once
+       from the netlist with SPEF compares every port group at each corner
+       (integration notes, section Liberty views against the netlist).
+     - ``make check-liberty``

@@ -569,9 +569,20 @@ west region.
        The second reads those, reads the constraints again after them so
        that port budgets count from the extracted clock arrivals, repairs
        slew and capacitance, then setup at ss and hold at ff and tt
-       (margins 0.10 and 0.05 ns, flow/eco.mk), legalises only the new and
-       resized cells, routes their nets again and writes the database. The
-       third extracts the result and reports. No session that writes the
+       (margins 0.10 and 0.05 ns, flow/eco.mk). The repair times the nets
+       that it changes on their global routes, which read the AHB read
+       data 0.14 ns fast on run r15's layout, so the extracted parasitics
+       are then read again and the repair is judged with the changed nets
+       on their old wires. Until that view clears the margin by 0.03 ns
+       (the tolerance of the ECO's own check), up to four more passes aim
+       over the margin by the shortfall. The session then legalises only
+       the new and resized cells, clears the nets whose stored wire ends
+       bare on a pin at an edge of the router's first-pass tiles (where the
+       router would stop with DRT-1231, run record r16), routes the changed
+       nets again, repairs antennas in up to three rounds and writes the
+       database. The third extracts the result, reports the repair's 20
+       worst setup paths at ss on it, and the own check ``eco_view`` sets
+       them beside the view. No session that writes the
        database extracts, since extraction drops the router's patches from
        the database in memory: run r12's ECO stage had written out all
        4,768 of them lost, which sign-off read as 1,597 met3 minimum-area
@@ -599,8 +610,8 @@ still meet the SRAM's VSS collar.
 sign-off on the final layout in both modes at every corner, and then runs
 the project's own checks: the scan shift simulation, the four-state check
 after reset, the proof behind the shift-mode false paths, clock insertion,
-skew and slew at each corner and mode, hold buffers by cause, and
-utilization.
+skew and slew at each corner and mode, hold buffers by cause, the ECO's
+view of its worst setup paths against their extraction, and utilization.
 
 
 Scan

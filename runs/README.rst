@@ -164,3 +164,14 @@ listed for information only.
      - 0
      - 0 router, 0 sign-off
      - 46.32%, 0.6833 mm2 of cells
+   * - `r16 <r16_eco_trace.rst>`_
+     - ``10b69d8``, ECO trial with the repair of ``e48da1d``
+     - ``make finish`` from an empty build, repeating r15 to the ECO;
+       trace of the ECO's lost margin and of its DRT-1231 stop; ECO trial
+       on extracted wires (ECO stage only, extracted, ss)
+     - +0.011, trial +0.159 (func ss, after the ECO)
+     - 0
+     - +0.322 at ss, trial (ECO's own timing)
+     - 0
+     - 0 router (trial: 1 antenna net left)
+     - not measured

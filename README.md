@@ -147,7 +147,7 @@ and for the models Debian's `rumur`.
 | command | does |
 |---|---|
 | `bash .ci/run` | the landing checks: bench, coverage and mutants through `signoff`, the four-state check, the formal proofs, the flow through detailed placement with its checks, early sign-off on the placed database and the floorplan check; ends with `ci: N passed, N failed` |
-| `make signoff` | the whole flow to GDS (our own clock tree step in place of the flow's, and a timing ECO on extracted parasitics), then `signoff run signoff/tlp.toml` and the project's own checks (scan shift simulation, four-state check, shift-mode false-path proof, clock insertion and skew, hold buffers, utilization); ends with `signoff: N passed, N failed` |
+| `make signoff` | the whole flow to GDS (our own clock tree step in place of the flow's, and a timing ECO on extracted parasitics), then `signoff run signoff/tlp.toml` and the project's own checks (scan shift simulation, four-state check, shift-mode false-path proof, clock insertion and skew, hold buffers, the ECO's view against extraction, utilization); ends with `signoff: N passed, N failed` |
 | `make handoff` | the hand-off views above, then their port check |
 | `make bench` | `signoff run signoff/tlp.toml --only lock,design,bench` |
 | `make formal` | the FIFO pointer proofs, and the down path's header decode after `rst_core_n` and its late close from staging |
