@@ -23,9 +23,14 @@ project's own checks passed (7 of 7). `signoff run signoff/tlp.toml
 --release` on r15's build, from the project's checkout, then ended
 **SIGNOFF PASS** with the release bars applied (30 checks passed, the
 comparison with the locked limits and with `runs/signoff.csv` among them).
-Nothing is on the pending list (`signoff/pending`). The commits after
-`2f1ae71` change documents, run records and the script that writes their
-sign-off excerpts, `runs/signoff.csv` and the pending list only.
+Nothing was on the pending list (`signoff/pending`). Release 1.0 stays
+buildable from its commit, and its records stand in runs/.
+
+Release 1.1 is in progress. Its flow is that of `e48da1d`, which adds the
+ECO on extracted wires, the ECO route's fix for DRT-1231, more antenna
+rounds after the ECO and the ECO's own check, and its bench and proofs
+those of `c2a15df`. Its clean `make signoff` is run r17. Until r17 ends, the
+figures below are release 1.0's.
 
 ## Targets and results
 
@@ -80,24 +85,28 @@ the clock tree is padded on an estimate fitted to r13's extracted spine
 Open, and weaknesses that we know of:
 
 - Setup at ss has 0.011 ns to spare in r15 (0.044 ns in r14), at an AHB
-  read data output. The ECO's repair read +0.103 ns in its own view both
-  times, and the rerouted layout extracted 0.06 to 0.09 ns less; which
-  nets lose that time was not traced.
-- In r14 and r15 the ECO's detailed route stopped on the reset pins of the
-  same two flops, which the repair did not touch (DRT-1231), and the stage
-  cleared their nets and routed again. Why those pins lose their
-  access point was not traced.
-- Three mutants survived the r15 bench: a constant inverted in the
-  tracker's `busy_now` logic (`tlp_xchg_tracker.sv`, line 500),
-  `u_dn_path.slot_els_request_q` never reset, and `u_dn_path.late_wanted_q`
-  stuck at 1. The aging run now catches the first, with an exchange that
-  opens after the walk has passed its slot. The other two change no
-  output, which sign-off's own proof leaves undecided. `make formal` proves
-  both harmless. The PLOGI decode reads `slot_els_request_q` only after a
-  sof has written it. A k-induction proof on the down path and its staging
-  buffer, wired as in the top, shows that `late_wanted_q` is high in every
-  cycle in which a late close arrives outside a loop transmit reset, which
-  is the only place where it is read. That proof rests on invariants of the
+  read data output. Run r16 traced the loss to the ECO's estimate of the
+  nets that its repair changes (3 to 7 fF low on short nets), and the ECO
+  now judges its repair with those nets on their extracted wires: on r16's
+  detailed route, which repeats r15's, that trial extracted +0.159 ns at ss
+  after rerouting (run record r16). Release 1.1's clean run with this ECO
+  is r17.
+- The ECO's detailed route stopped on two reset pins in r14 to r16
+  (DRT-1231), because the detailed route stored their wires with a bare end
+  on an edge of the router's first-pass tiles. The ECO now clears those nets
+  before it routes, and routed r16's database in one pass at 6 threads.
+- Sign-off's mutant run scores 29 of 30 (19 of 20 in control) since the
+  aging run catches the constant inverted in the tracker's `busy_now` logic
+  (`tlp_xchg_tracker.sv`, line 500), with an exchange that opens after the
+  walk has passed its slot (CI on `91e10dd`). The other two r15 survivors,
+  `u_dn_path.slot_els_request_q` never reset and `u_dn_path.late_wanted_q`
+  stuck at 1, change no output, which sign-off's own proof leaves
+  undecided, so sign-off still counts them. `make formal` proves both
+  harmless. The PLOGI decode reads `slot_els_request_q` only after a sof has
+  written it. A k-induction proof on the down path and its staging buffer,
+  wired as in the top, shows that `late_wanted_q` is high in every cycle in
+  which a late close arrives outside a loop transmit reset, which is the
+  only place where it is read. That proof rests on invariants of the
   staging ring that are proved with it.
 - The SRAMs have a typical-only timing and power model, so every path
   through them and their power are estimates at ss and ff, and LVS and DRC
