@@ -24,6 +24,9 @@ grep -E 'ss  clk_|MISS|within|failed' "$own/clock_tree.log" | cut -c1-170
 echo
 tail -n 9 "$own/hold_buffers.log"
 echo
+head -n 22 "$own/eco_view.log"
+tail -n 1 "$own/eco_view.log"
+echo
 head -n 17 "$own/utilization.log"
 tail -n 1 "$own/utilization.log"
 if [ $# -ge 3 ]; then
