@@ -29,7 +29,8 @@ define stage
 endef
 
 .PHONY: all views synth floorplan place cts grt route eco finish signoff check-floorplan early power-sources clean \
-	handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc handoff-liberty handoff-hold check-views
+	handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc handoff-liberty handoff-hold check-views \
+	check-liberty check-liberty-edited
 
 all: place
 
@@ -205,9 +206,13 @@ handoff-sdc: handoff-spef
 			$(HANDOFF_OPENROAD) flow/handoff_sdc.tcl || exit 1; \
 	done
 
+# Late and early view per corner, from the timing models that
+# flow/handoff_liberty.tcl writes and scripts/handoff_liberty.py combines
 handoff-liberty: handoff-spef handoff-sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff_liberty.tcl || exit 1; \
+		scripts/handoff_liberty.py --corner $$corner --handoff $(HANDOFF) \
+			--cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib || exit 1; \
 	done
 
 handoff-hold:
@@ -217,5 +222,19 @@ handoff-hold:
 # Ports of the views against the RTL top, and the abstract's met5
 check-views:
 	scripts/check_views.py --lef $(HANDOFF)/tlp.lef \
-		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/tlp_$(corner).lib) \
+		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/tlp_$(corner).lib --liberty $(HANDOFF)/tlp_$(corner)_early.lib) \
 		--verilog $(HANDOFF)/tlp.v --verilog-power $(HANDOFF)/tlp_power.v
+
+# Liberty views against the netlist and its SPEF at each corner, the views
+# timed in a parent that holds one tlp
+COMPARE = scripts/compare_views.py --handoff $(HANDOFF) --views $(HANDOFF_VIEWS) --jobs $(NUM_CORES)
+
+check-liberty:
+	$(COMPARE) --out $(BUILD)/compare_views
+
+# The same comparison on a copy of the ss view in which the rising
+# clock-to-output of xbo_valid is 0.1 ns late. It passes only when the
+# comparison fails on that port.
+check-liberty-edited:
+	$(COMPARE) --out $(BUILD)/compare_views_edited --shift-arc ss_100C_1v60:xbo_valid:0.1; \
+		test $$? -eq 1

@@ -334,11 +334,13 @@ own checks.
        pins on the met4 straps, VDD pins on the 117 met5 straps over the
        SRAMs, obstructions on met1 to met4 only
    * - Liberty
-     - one view for each corner (ss 1.60 V 100 C, tt 1.80 V 25 C, ff
-       1.95 V -40 C), each written with only its own corner loaded. Arcs
-       through the SRAMs rest on their typical-only model and are estimates
-       at ss and ff. The arcs carry no OCV derate, so the chip applies its
-       own, as the block did (5% on cells and nets, 10% on the SRAMs).
+     - a late and an early view for each corner (ss 1.60 V 100 C, tt
+       1.80 V 25 C, ff 1.95 V -40 C), each written with only its own corner
+       loaded, with arcs counted from the pins and checks that follow the
+       edge at the pin (see Liberty views against the netlist). Arcs through
+       the SRAMs rest on their typical-only model and are estimates at ss
+       and ff. The arcs carry no OCV derate, so the chip applies its own, as
+       the block did (5% on cells and nets, 10% on the SRAMs).
    * - netlist
      - the final Verilog netlist, with scan chains, clock trees and hold
        buffers
@@ -350,6 +352,210 @@ own checks.
      - count and area of the hold buffers by cause (shift paths between
        domains, SRAM pins, functional paths), against 8% of the
        standard-cell area
+
+Liberty views against the netlist
+---------------------------------
+
+Each corner has a late and an early Liberty view. The late view
+(``tlp_ss_100C_1v60.lib`` and so on) holds the latest clock-to-output at
+each output and is read with ``read_liberty -max``, and the early view
+(``tlp_ss_100C_1v60_early.lib``) holds the earliest and is read with
+``read_liberty -min``. Their check arcs are the same. OpenSTA's
+``write_timing_model`` keeps only the latest arrival at an output, so the
+early view is the model with each output's arcs moved by the difference
+between the earliest and the latest arrival that the block's own timing
+finds there (3.94 ns for a rising ``ltx_data[13]`` at ss). The port check of
+``make handoff`` also checks that each early view differs from its late
+view only in earlier clock-to-output arcs.
+
+The arcs count from our pins, since the chip's STA adds the delay of its
+own driver into our pin capacitance. That capacitance is the whole net
+behind the pin, wire included (64 fF on ``xbi_data[57]``), so the chip's
+driver sees a heavier load than the flat netlist gives it, and its edge
+reaches our first cell slower or faster than the model assumes. The model
+is therefore written once behind each of buf_1, buf_2, buf_4, buf_8 and
+buf_16 at every data input, and ``scripts/handoff_liberty.py`` takes out of
+each check the delay that OpenSTA gives that driver into the pin
+capacitance. Each setup and hold arc is then a table over the edge at the
+pin (``constrained_pin_transition``), with one point for each driver, so a
+chip's driver falls between the points that bracket its edge. The
+clock-to-output arcs count from the clock pins for a buf_4 behind each of
+them, as our constraints assume. Input buffers at the pins would make the
+views independent of the driver, but they move cells and were left out of
+this layout.
+
+The reset arcs hold the block's bound of 12.5 ns. Each is the latest
+arrival at a reset end plus its check, without clock latency, so the chip
+keeps ``set_max_delay 12.5 -ignore_clock_latency`` on the resets as the
+block does. Timed as recovery checks against a propagated clock they are
+pessimistic by our clock insertion delay (2.2 ns at ss). The bound was
+found behind the buf_4 only, and the other points of a reset table take the
+shift that the model's own reset checks show behind each driver.
+
+Each pair of views was timed as a chip reads it, in a parent that holds one
+``tlp``. The final netlist with its SPEF was timed as the top under the same
+constraints. The parent joins its ports to ours without a wire, so this is
+the same circuit, but OpenSTA 3.1.0 leaves 407 of our 408 port nets
+without parasitics when the SPEF is read below a parent with ``-path``. The
+comparison fails if any net of the netlist lacks parasitics. Each corner
+and side is its own ``sta`` session with only that corner loaded. Both
+sides get the four clocks at the block's periods and propagated,
+``scan_en`` held low, every input and output at 0 ns against the clock of
+its interface (the scan ports against ``clk_core``), a buf_4 behind every
+input, 10 fF on every output and no derates. The netlist also takes the
+block's own exceptions from the functional SDC, and the resets keep their
+bound of 12.5 ns without clock latency on both sides. The setup and hold
+figures are requirements at our clock pin, and clock-to-output counts from
+it.
+
+The tolerance is 20 ps at ss and 10 ps at tt and ff, for each group and
+each port. It stays below the delay of the buf_4 into our clock pins (34 ps
+at ss, 19 ps at tt, 13 ps at ff), so a view that counts the driver twice
+or leaves it out fails. The OCV is left out of the comparison because
+neither side is derated. A chip's ``-cell_delay`` derate scales the view's
+clock-to-output arcs as it scales the flat paths, but not its setup and
+hold arcs, which lack 5% of their data and clock paths. That share, from
+the netlist's worst path, is given below, and the chip must cover it with a
+``-cell_check`` derate or a margin. The views are of the functional mode
+only. The chip times the shift mode on the netlist and SPEF with the shift
+SDC.
+
+The figures are from the build of 10b69d8, in ns, view against netlist.
+No port differed by more than 3 ps (the setup of ``ltx_data[43]`` at ss).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - figure
+     - ss
+     - tt
+     - ff
+     - OCV share at ss
+   * - crossbar
+     - setup
+     - 0.633 / 0.633
+     - 0.427 / 0.427
+     - 0.093 / 0.093
+     - 0.289
+   * -
+     - hold
+     - 2.623 / 2.623
+     - 1.520 / 1.520
+     - 1.044 / 1.044
+     - 0.158
+   * -
+     - clock-to-output max
+     - 9.048 / 9.048
+     - 4.809 / 4.809
+     - 3.140 / 3.141
+     -
+   * -
+     - clock-to-output min
+     - 4.851 / 4.851
+     - 2.642 / 2.642
+     - 1.753 / 1.753
+     -
+   * - loop
+     - setup
+     - 3.728 / 3.728
+     - 2.004 / 2.004
+     - 1.046 / 1.046
+     - 0.370
+   * -
+     - hold
+     - 2.302 / 2.302
+     - 1.314 / 1.314
+     - 0.890 / 0.890
+     - 0.141
+   * -
+     - clock-to-output max
+     - 9.889 / 9.890
+     - 5.176 / 5.176
+     - 3.385 / 3.386
+     -
+   * -
+     - clock-to-output min
+     - 5.080 / 5.081
+     - 2.746 / 2.747
+     - 1.837 / 1.837
+     -
+   * - AHB
+     - setup
+     - 1.203 / 1.203
+     - 0.474 / 0.474
+     - 0.230 / 0.230
+     - 0.349
+   * -
+     - hold
+     - 2.003 / 2.003
+     - 1.141 / 1.141
+     - 0.789 / 0.789
+     - 0.190
+   * -
+     - clock-to-output max
+     - 8.648 / 8.648
+     - 4.532 / 4.532
+     - 2.954 / 2.954
+     -
+   * -
+     - clock-to-output min
+     - 5.475 / 5.475
+     - 2.969 / 2.969
+     - 1.950 / 1.950
+     -
+   * - scan
+     - setup
+     - -0.497 / -0.497
+     - -0.297 / -0.297
+     - -0.253 / -0.253
+     - 0.255
+   * -
+     - hold
+     - 1.975 / 1.975
+     - 1.143 / 1.143
+     - 0.795 / 0.795
+     - 0.177
+   * -
+     - clock-to-output max
+     - 6.336 / 6.336
+     - 3.399 / 3.399
+     - 2.255 / 2.255
+     -
+   * -
+     - clock-to-output min
+     - 5.516 / 5.516
+     - 3.039 / 3.039
+     - 2.006 / 2.006
+     -
+   * - resets
+     - setup (bound)
+     - 4.157 / 4.157
+     - 2.108 / 2.108
+     - 1.267 / 1.267
+     - 0.166
+
+The check tables were also tried with other drivers behind every data
+input of both sides (``scripts/compare_views.py --driver``), the clock pins
+keeping the buf_4. With a buf_1, which is a point of the tables, and with a
+buf_6 no port differed by more than 3 ps. With a clkbuf_2 the worst port
+was 19 ps at ss (``lrx_data[35]``, whose setup requirement the view gives
+too small) and 6 ps at tt and ff, inside the tolerance. With a buf_12 every
+group agreed within 8 ps, but five ports missed in setup at tt and ff, by
+up to 0.08 ns (``xbi_data[43]`` pessimistic at ff, ``lrx_data[7]``
+optimistic at tt), each of them requiring at least 1.0 ns less than the
+worst port of its group. Our constraints assume the buf_4 at the clock
+pins, and a chip that drives them otherwise must time the block on its
+netlist and SPEF.
+
+``make check-liberty`` makes these figures from ``build/handoff`` into
+``build/compare_views`` and fails when a group or a single port is outside
+the tolerance, or when a session, a figure or a parasitic cannot be read.
+It runs apart from ``make handoff``. ``make check-liberty-edited`` runs the
+same comparison on a copy of the late ss view with the rising
+clock-to-output of ``xbo_valid`` made 0.1 ns late, and passes only if that
+port fails. On the build of 10b69d8 both passed at every corner, and the
+edited port read 0.039 ns over the netlist, against 0.000 in the real view.
 
 What was run
 ============
@@ -374,9 +580,15 @@ What was run
    * - views and their port check (``make handoff``)
      - r15
      - every view built from the final database, ports against the RTL top
+   * - Liberty views against the netlist (``make check-liberty``,
+       ``make check-liberty-edited``)
+     - the build of 10b69d8
+     - late and early views written by the current flow, each corner in a
+       one-instance parent against the netlist and SPEF
 
 These were not run. The views have not been read into a chip's flow, so
-nothing here was timed, placed or powered at the chip. Static IR was
+nothing here was placed or powered at the chip, and the Liberty views were
+timed only in the one-instance parent above. Static IR was
 analysed at tt only, with ideal supplies at our feed points, and there was
 no dynamic IR analysis. LVS and DRC treat the SRAMs as the kit's black
 boxes, and their timing, power and capacitance rest on a typical-only

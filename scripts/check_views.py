@@ -231,6 +231,49 @@ def read_liberty(path):
     return scalars
 
 
+# Arcs of a Liberty view, by pin, related pin and type, each with its tables
+def liberty_arcs(path):
+    with open(path) as handle:
+        text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
+    arcs = {}
+    for pin in re.finditer(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, flags=re.S):
+        for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n      \}", pin.group(2), flags=re.S):
+            block = timing.group(1)
+            kind = re.search(r"timing_type : (\w+);", block)
+            related = re.search(r'related_pin : "(\w+)";', block)
+            if not kind:
+                raise RuntimeError(f"{path}: an arc of {pin.group(1)} has no timing_type")
+            tables = {name: [float(value) for value in values.split(",")]
+                      for name, values in re.findall(r'(\w+)\([^)]*\)\s*\{[^}]*?values\("([^"]*)"\)', block)}
+            arcs[pin.group(1), related.group(1) if related else None, kind.group(1)] = tables
+    if not arcs:
+        raise RuntimeError(f"{path}: no timing arcs")
+    return arcs
+
+
+# An early view is its late view with earlier clock-to-output arcs and
+# nothing else changed
+def check_early(late_path, early_path):
+    late, early = liberty_arcs(late_path), liberty_arcs(early_path)
+    if set(late) != set(early):
+        miss(f"{early_path}: arcs differ from {late_path}")
+        return
+    wrong = []
+    for key, tables in late.items():
+        if set(tables) != set(early[key]):
+            wrong.append(f"tables of {key[0]} {key[2]} differ")
+            continue
+        for name, values in tables.items():
+            shifted = name in ("cell_rise", "cell_fall") and key[2] == "rising_edge"
+            for late_value, early_value in zip(values, early[key][name]):
+                if early_value > late_value + 1e-5 or (not shifted and abs(early_value - late_value) > 1e-5):
+                    wrong.append(f"{name} of {key[0]} {key[2]} is {early_value} against {late_value}")
+                    break
+    if wrong:
+        more = f", and {len(wrong) - 3} more" if len(wrong) > 3 else ""
+        miss(f"{early_path}: against {late_path}, {'; '.join(wrong[:3])}{more}")
+
+
 def read_verilog(path):
     ports = {}
     with open(path) as handle:
@@ -276,9 +319,13 @@ def main():
 
     checks = [(path, lambda path: check_lef(path, with_supplies)) for path in args.lef]
     checks += [(path, lambda path: compare(path, read_liberty(path), expected)) for path in args.liberty]
+    for path in args.liberty:
+        late = re.sub(r"_early\.lib$", ".lib", path)
+        if late != path and late in args.liberty:
+            checks.append((path, lambda path, late=late: check_early(late, path), f"{path} against {late}"))
     checks += [(path, lambda path: compare(path, read_verilog(path), expected)) for path in args.verilog]
     checks += [(path, lambda path: compare(path, read_verilog(path), with_supplies)) for path in args.verilog_power]
-    for path, check in checks:
+    for path, check, *label in checks:
         before = len(misses)
         try:
             if not os.path.isfile(path):
@@ -287,9 +334,11 @@ def main():
         except (RuntimeError, OSError, ValueError) as error:
             miss(str(error))
         if len(misses) == before:
-            print(f"ok    {path}")
+            print(f"ok    {label[0] if label else path}")
 
-    print(f"{len(misses)} misses" if misses else "views match the RTL top")
+    early = any(label for _, _, *label in checks)
+    print(f"{len(misses)} misses" if misses else
+          "views match the RTL top" + (", early views match their late ones" if early else ""))
     return 1 if misses else 0
 
 

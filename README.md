@@ -131,7 +131,8 @@ was not.
 |---|---|
 | GDS with fill, as sign-off reads it | `tlp.gds` |
 | abstract LEF: outline, pins, VDD and VSS on the met4 straps and VDD on the met5 straps over the SRAMs, obstructions on met1 to met4 only | `tlp.lef` |
-| Liberty at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, each written with only its corner loaded; the arcs carry no OCV derate | `tlp_ss_100C_1v60.lib`, `tlp_tt_025C_1v80.lib`, `tlp_ff_n40C_1v95.lib` |
+| Liberty at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, each written with only its corner loaded, with the latest clock-to-output (`read_liberty -max`); arcs count from the pins, checks are tables over the edge at the pin (found behind buf_1 to buf_16), clock arcs hold for a buf_4 at the clock pins, and no arc carries an OCV derate | `tlp_ss_100C_1v60.lib`, `tlp_tt_025C_1v80.lib`, `tlp_ff_n40C_1v95.lib` |
+| the same with the earliest clock-to-output (`read_liberty -min`) | `tlp_ss_100C_1v60_early.lib`, `tlp_tt_025C_1v80_early.lib`, `tlp_ff_n40C_1v95_early.lib` |
 | Verilog netlist, without and with supply pins | `tlp.v`, `tlp_power.v` |
 | SPEF at each corner | `tlp_ss_100C_1v60.spef`, `tlp_tt_025C_1v80.spef`, `tlp_ff_n40C_1v95.spef` |
 | SDC of each mode at the block's boundary | `tlp_func.sdc`, `tlp_shift.sdc` |
@@ -157,7 +158,8 @@ and for the models Debian's `rumur`.
 |---|---|
 | `bash .ci/run` | the landing checks: bench, coverage and mutants through `signoff`, the four-state check, the formal proofs, the flow through detailed placement with its checks, early sign-off on the placed database and the floorplan check; ends with `ci: N passed, N failed` |
 | `make signoff` | the whole flow to GDS (our own clock tree step in place of the flow's, and a timing ECO on extracted parasitics), then `signoff run signoff/tlp.toml` and the project's own checks (scan shift simulation, four-state check, shift-mode false-path proof, clock insertion and skew, hold buffers, the ECO's view against extraction, utilization); ends with `signoff: N passed, N failed` |
-| `make handoff` | the hand-off views above, then their port check |
+| `make handoff` | the hand-off views above, then their port check and the check of each early view against its late one |
+| `make check-liberty` | each corner's late and early Liberty views, timed in a parent, against the netlist and SPEF (the integration notes, section Liberty views against the netlist) |
 | `make bench` | `signoff run signoff/tlp.toml --only lock,design,bench` |
 | `make formal` | the FIFO pointer proofs, and the down path's header decode after `rst_core_n` and its late close from staging |
 | `make model` | both Murphi models (installs rumur) |
