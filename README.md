@@ -113,7 +113,8 @@ Open, and weaknesses that we know of:
   treat them as the kit's black boxes.
 - Sign-off's DRC left metal density out. Static IR was analysed at tt
   only, with ideal supplies at our feed points.
-- The hand-off views have not been read into a chip's flow.
+- The hand-off views have been timed in a parent against the netlist, but
+  not read into a chip's flow.
 
 The protocol models (`make model`) run outside CI. They found seven faults
 in the plan as first specified, all fixed in the specification and the RTL
@@ -141,7 +142,12 @@ was not.
 On run r15's layout, `make handoff` on the same clean clone built every
 view in 6 minutes, and the port check passed: 36 ports and 408 bits in the
 LEF, each Liberty view and both netlists, 117 met5 VDD pin shapes, each on a
-VDD track, and no obstruction above met4.
+VDD track, and no obstruction above met4. The views in their present form
+(late and early Liberty, checks behind five drivers) were built from run
+r16's layout, the rebuild of `10b69d8`, in about 12 minutes at 3 threads,
+and `make check-liberty` passed there at ss, tt and ff with every port
+group within 3 ps of the netlist and SPEF (integration notes, section
+Liberty views against the netlist).
 
 ## Tools
 
