@@ -16,21 +16,28 @@ SRAMs, and signed off at ss 1.60 V 100 C, tt and ff in the `func` and
 
 ## Release
 
+**Release 1.1**, from commit `e48da1d`, is run r17: one `make signoff` at
+10 threads on a clean clone of that commit with an empty build folder.
+Its sign-off and the release run on its build had not ended when this
+page was last written, so release 1.1 is not yet signed off. Its timing
+from sign-off ended at +0.124 ns of setup at ss (`func`) and is in the
+run record r17.
+
 **Release 1.0**, from commit `2f1ae71`, is signed off. Run r15, one
 `make signoff` at 10 threads on a clean clone of that commit with an empty
 build folder, ended **SIGNOFF PASS** at `tlp` (28 checks passed), and the
 project's own checks passed (7 of 7). `signoff run signoff/tlp.toml
---release` on r15's build, from the project's checkout, then ended
-**SIGNOFF PASS** with the release bars applied (30 checks passed, the
-comparison with the locked limits and with `runs/signoff.csv` among them).
-Nothing was on the pending list (`signoff/pending`). Release 1.0 stays
-buildable from its commit, and its records stand in runs/.
+--release` on r15's build then ended **SIGNOFF PASS** with the release bars
+applied (30 checks passed). Release 1.0 stays buildable from its commit,
+and its records stand in runs/ (r15).
 
-Release 1.1 is in progress. Its flow is that of `e48da1d`, which adds the
-ECO on extracted wires, the ECO route's fix for DRT-1231, more antenna
-rounds after the ECO and the ECO's own check, and its bench and proofs
-those of `c2a15df`. Its clean `make signoff` is run r17. Until r17 ends, the
-figures below are release 1.0's.
+Release 1.1 differs from 1.0 in the ECO stage (its repair judged on
+extracted wires, the route's DRT-1231 fix, more antenna rounds and an own
+check of its view), the bench and the formal proofs. The commits after
+`e48da1d` change documents, run records, the hand-off views and their
+comparison (`make handoff`, `make check-liberty`), the script that writes
+the sign-off excerpts, and `runs/signoff.csv`. The hand-off views and their
+comparison below were made from those later commits on r17's layout.
 
 ## Targets and results
 
@@ -84,17 +91,23 @@ the clock tree is padded on an estimate fitted to r13's extracted spine
 
 Open, and weaknesses that we know of:
 
-- Setup at ss has 0.011 ns to spare in r15 (0.044 ns in r14), at an AHB
-  read data output. Run r16 traced the loss to the ECO's estimate of the
-  nets that its repair changes (3 to 7 fF low on short nets), and the ECO
-  now judges its repair with those nets on their extracted wires: on r16's
-  detailed route, which repeats r15's, that trial extracted +0.159 ns at ss
-  after rerouting (run record r16). Release 1.1's clean run with this ECO
-  is r17.
-- The ECO's detailed route stopped on two reset pins in r14 to r16
-  (DRT-1231), because the detailed route stored their wires with a bare end
-  on an edge of the router's first-pass tiles. The ECO now clears those nets
-  before it routes, and routed r16's database in one pass at 6 threads.
+- Setup at ss is +0.124 ns in r17 (sign-off, `func`), at an AHB read data
+  output, where r15 had +0.011 ns. Run r16 traced r15's loss to the ECO's
+  estimate of the nets that its repair changes (3 to 7 fF low on short
+  nets), and the ECO now judges its repair with those nets on their
+  extracted wires. In r17 five passes left that view at +0.077 ns, short of
+  its target of 0.13 ns on an internal path that a new buffer had split,
+  and rerouting gave +0.123 ns (run record r17). The margin rests on the
+  view's pessimism there, not on a view that met its target.
+- The ECO's own check compares each of the view's 20 worst paths with the
+  path of the same start and end point after rerouting, and passed in r17.
+  Compared by endpoint, it would have failed: after rerouting, the worst
+  path into `ahb_hrdata[21]` came from another start point at +0.123 ns,
+  where the view's worst path into that output read +0.338 ns.
+- The ECO's detailed route no longer stops on pin access. The detailed
+  route had stored two reset wires with a bare end on an edge of the
+  router's first-pass tiles (DRT-1231 in r14 to r16); the ECO clears those
+  nets before it routes, and r17's ECO routed in one pass.
 - Sign-off's mutant run scores 29 of 30 (19 of 20 in control) since the
   aging run catches the constant inverted in the tracker's `busy_now` logic
   (`tlp_xchg_tracker.sv`, line 500), with an exchange that opens after the
