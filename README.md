@@ -41,12 +41,12 @@ comparison below were made from those later commits on r17's layout.
 
 ## Targets and results
 
-Every figure below comes from run r15 (`2f1ae71`). The bench, coverage and
-mutant figures are sign-off's, on the frozen RTL, in the same run. runs/
-has the record of every pass. Run r14, the same flow whose first try
-stopped in the ECO stage, also ended SIGNOFF PASS, with setup at ss of
-+0.044 ns; detailed routing does not repeat exactly at a fixed thread
-count, and the two layouts differ in detail.
+Each figure below names its run: r17 (`e48da1d`, release 1.1) or r15
+(`2f1ae71`, release 1.0) where r17's figure was not yet read. The bench,
+coverage and mutant figures are sign-off's, on the frozen RTL, in the same
+run. runs/ has the record of every pass. Detailed routing does not repeat
+exactly at a fixed thread count: r14, r15, r16 and r17 parted at its fifth
+iteration in two ways, and their layouts differ in detail.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,10 +54,10 @@ count, and the two layouts differ in detail.
 | up / down latency | at most 16 cycles | 14.5 / 15.5 cycles | r15, sign-off bench, latency run |
 | coverage | 90% of lines and branches | 98.3% / 97.0% | r15, sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, sign-off mutants |
-| setup, `func` | met at ss, tt, ff | +0.011 ns ss, +2.905 tt, +3.787 ff | r15 |
-| hold, `func` | met at ss, tt, ff | +0.320 ns ss, +0.206 tt, +0.100 ff | r15 |
-| setup, `shift` | met | +4.390 ns at ss | r15 |
-| hold, `shift` | met | +0.391 ns ss, +0.206 tt, +0.100 ff | r15 |
+| setup, `func` | met at ss, tt, ff | +0.124 ns ss, +2.895 tt, +3.782 ff | r17 |
+| hold, `func` | met at ss, tt, ff | +0.319 ns ss, +0.206 tt, +0.100 ff | r17 |
+| setup, `shift` | met | +4.392 ns at ss | r17 |
+| hold, `shift` | met | +0.391 ns ss, +0.207 tt, +0.100 ff | r17 |
 | clock insertion / skew, `clk_core` | 3.8 / 0.6 ns | 3.207 / 0.310 ns at ss (3.387 in `shift`), 1.818 / 0.198 tt, 1.235 / 0.142 ff | r15, own check |
 | clock insertion / skew, loop clocks | 3.0 / 0.5 ns | 2.691 / 0.205 ns (`clk_lrx`), 2.331 / 0.161 ns (`clk_ltx`) at ss; 2.870 and 2.512 ns in `shift` | r15, own check |
 | port skew | 0.5 ns (`clk_core`), 1.2 ns (`clk_scan`, shift) | 0.164 ns and 0.802 ns at ss | r15 |
