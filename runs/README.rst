@@ -175,3 +175,13 @@ listed for information only.
      - 0
      - 0 router (trial: 1 antenna net left)
      - not measured
+   * - `r17 <r17_release.rst>`_
+     - ``e48da1d``
+     - clean ``make signoff`` from an empty build for release 1.1: GDS and
+       sign-off, both modes, ss, tt and ff (extracted, propagated clocks)
+     - +0.124 (func ss)
+     - 0
+     - +0.100 (least over modes and corners)
+     - 0
+     - 0 router (ECO routed in one pass, 0 antenna nets)
+     - see the record
