@@ -72,3 +72,18 @@ start and end point after rerouting. After rerouting, the worst path into
 that output had read +0.338 ns. The check did not see this, and a
 comparison by endpoint would have failed on it (0.215 ns lost, under the
 target of 0.13 ns). It is listed as open.
+
+Sign-off
+--------
+
+``make signoff``'s sign-off ended ``SIGNOFF PASS tlp: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record`` in 3,104 s,
+with setup at ss +0.1238 ns (``u_ahb/read_pool_q[3]`` to
+``ahb_hrdata[21]``), hold +0.100 ns at ff, the bench at 633.8 / 633.7 MB/s
+and mutants at 29 of 30 (19 of 20 in control). Its recorded figures
+replace r15's in runs/signoff.csv. The release run on r17's build was
+started from the project's checkout at ``16b1042`` (flow inputs those of
+``e48da1d``), with ``-j 5`` beside the own checks, and ``make handoff
+NUM_CORES=3`` from the same checkout built every view and passed its port
+check (36 ports, 408 bits, 117 met5 VDD pin shapes, early views matching
+their late ones).

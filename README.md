@@ -18,10 +18,11 @@ SRAMs, and signed off at ss 1.60 V 100 C, tt and ff in the `func` and
 
 **Release 1.1**, from commit `e48da1d`, is run r17: one `make signoff` at
 10 threads on a clean clone of that commit with an empty build folder.
-Its sign-off and the release run on its build had not ended when this
-page was last written, so release 1.1 is not yet signed off. Its timing
-from sign-off ended at +0.124 ns of setup at ss (`func`) and is in the
-run record r17.
+Its sign-off ended **SIGNOFF PASS** at `tlp` (28 checks passed), with
+setup at ss of +0.124 ns in `func`. The project's own checks and the
+release run (`signoff run signoff/tlp.toml --release` on r17's build) had
+not ended when this page was last written; their outcome is in the run
+record r17, and until both pass release 1.1 is not signed off.
 
 **Release 1.0**, from commit `2f1ae71`, is signed off. Run r15, one
 `make signoff` at 10 threads on a clean clone of that commit with an empty
@@ -68,7 +69,7 @@ iteration in two ways, and their layouts differ in detail.
 | routing, DRC, LVS | clean | router 0; sign-off routing, DRC (236 rules) and LVS pass | r15 |
 | antennas | none | none (3,593 diodes) | r15 |
 | static IR drop | under 3% on each rail | 0.05% on VDD (0.8 mV), 1.66% on VSS (29.9 mV), at tt with the workload's activity and 6 mW per SRAM | r15 |
-| power | | 159.2 mW at tt, 79.5 mW of it in the SRAMs | r15, workload activity |
+| power | | 159.2 mW at tt (r17 sign-off figure 159.22 mW), 79.5 mW of it in the SRAMs | r15, r17, workload activity |
 | scan chains | every chain flushes | 8 of 8 | r15, own check |
 | control outputs after reset | never unknown | 30 of 30 known | r15, own check |
 | FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` in CI on `95a94c5` |
