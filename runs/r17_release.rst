@@ -82,8 +82,11 @@ with setup at ss +0.1238 ns (``u_ahb/read_pool_q[3]`` to
 ``ahb_hrdata[21]``), hold +0.100 ns at ff, the bench at 633.8 / 633.7 MB/s
 and mutants at 29 of 30 (19 of 20 in control). Its recorded figures
 replace r15's in runs/signoff.csv. The release run on r17's build was
-started from the project's checkout at ``16b1042`` (flow inputs those of
-``e48da1d``), with ``-j 5`` beside the own checks, and ``make handoff
+started from the project's checkout at ``36f66dc`` (flow inputs those of
+``e48da1d``, and runs/signoff.csv still r15's), with ``-j 5`` beside the own checks, and ``make handoff
 NUM_CORES=3`` from the same checkout built every view and passed its port
 check (36 ports, 408 bits, 117 met5 VDD pin shapes, early views matching
 their late ones).
+
+The release run ended ``SIGNOFF PASS tlp: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, lock and record among the passed.

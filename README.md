@@ -19,10 +19,11 @@ SRAMs, and signed off at ss 1.60 V 100 C, tt and ff in the `func` and
 **Release 1.1**, from commit `e48da1d`, is run r17: one `make signoff` at
 10 threads on a clean clone of that commit with an empty build folder.
 Its sign-off ended **SIGNOFF PASS** at `tlp` (28 checks passed), with
-setup at ss of +0.124 ns in `func`. The project's own checks and the
-release run (`signoff run signoff/tlp.toml --release` on r17's build) had
-not ended when this page was last written; their outcome is in the run
-record r17, and until both pass release 1.1 is not signed off.
+setup at ss of +0.124 ns in `func`, and `signoff run signoff/tlp.toml
+--release` on r17's build, from the project's checkout, ended **SIGNOFF
+PASS** with the release bars applied (30 checks passed, the locked limits
+and the recorded figures among them). The project's own checks of r17 had not ended when this page was last
+written (run record r17).
 
 **Release 1.0**, from commit `2f1ae71`, is signed off. Run r15, one
 `make signoff` at 10 threads on a clean clone of that commit with an empty
