@@ -90,3 +90,8 @@ their late ones).
 
 The release run ended ``SIGNOFF PASS tlp: 30 passed; not applicable:
 frozen, rebuilt, levels, faults``, lock and record among the passed.
+
+The own checks ended ``signoff: 8 passed, 0 failed``: scan shift, the
+four-state check, the shift-mode proof, the clock trees (``clk_core``
+3.210 / 0.313 ns at ss), hold buffers, the ECO's view check and
+utilization. This is release 1.1.

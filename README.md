@@ -22,8 +22,9 @@ Its sign-off ended **SIGNOFF PASS** at `tlp` (28 checks passed), with
 setup at ss of +0.124 ns in `func`, and `signoff run signoff/tlp.toml
 --release` on r17's build, from the project's checkout, ended **SIGNOFF
 PASS** with the release bars applied (30 checks passed, the locked limits
-and the recorded figures among them). The project's own checks of r17 had not ended when this page was last
-written (run record r17).
+and the recorded figures among them). The project's own checks passed (8 of 8, the ECO's view check among
+them). **Release 1.1 is signed off.** Excerpts are in
+runs/r17_signoff_excerpt.txt and runs/r17_worst_paths.txt.
 
 **Release 1.0**, from commit `2f1ae71`, is signed off. Run r15, one
 `make signoff` at 10 threads on a clean clone of that commit with an empty
