@@ -12,7 +12,7 @@ It is hardened flat in sky130hd with OpenROAD-flow-scripts and eight kit
 SRAMs, and signed off at ss 1.60 V 100 C, tt and ff in the `func` and
 `shift` modes.
 
-![Final layout of run r15: routing on met1 blue, met2 red, met3 green, met4 orange, the VDD straps over the SRAMs on met5 purple](runs/layout.png)
+![Final layout of run r17 (release 1.1): routing on met1 blue, met2 red, met3 green, met4 orange, the VDD straps over the SRAMs on met5 purple](runs/layout.png)
 
 ## Release
 
@@ -44,8 +44,9 @@ comparison below were made from those later commits on r17's layout.
 
 ## Targets and results
 
-Each figure below names its run: r17 (`e48da1d`, release 1.1) or r15
-(`2f1ae71`, release 1.0) where r17's figure was not yet read. The bench,
+Each figure below is run r17's (`e48da1d`, release 1.1), read from its
+sign-off report, its own checks and its stage logs; release 1.0's figures
+are in runs/r15_release.rst and runs/r15_signoff_excerpt.txt. The bench,
 coverage and mutant figures are sign-off's, on the frozen RTL, in the same
 run. runs/ has the record of every pass. Detailed routing does not repeat
 exactly at a fixed thread count: r14, r15, r16 and r17 parted at its fifth
@@ -53,28 +54,28 @@ iteration in two ways, and their layouts differ in detail.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| up / down throughput | at least 425 MB/s | 633.8 / 633.7 MB/s | r15, sign-off bench, capacity run |
-| up / down latency | at most 16 cycles | 14.5 / 15.5 cycles | r15, sign-off bench, latency run |
-| coverage | 90% of lines and branches | 98.3% / 97.0% | r15, sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, sign-off mutants |
+| up / down throughput | at least 425 MB/s | 633.8 / 633.7 MB/s | r17, sign-off bench, capacity run |
+| up / down latency | at most 16 cycles | 14.5 / 15.5 cycles | r17, sign-off bench, latency run |
+| coverage | 90% of lines and branches | 98.3% / 97.0% (1,575 of 1,602 lines, 619 of 638 branches) | r17, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r17, sign-off mutants |
 | setup, `func` | met at ss, tt, ff | +0.124 ns ss, +2.895 tt, +3.782 ff | r17 |
 | hold, `func` | met at ss, tt, ff | +0.319 ns ss, +0.206 tt, +0.100 ff | r17 |
 | setup, `shift` | met | +4.392 ns at ss | r17 |
 | hold, `shift` | met | +0.391 ns ss, +0.207 tt, +0.100 ff | r17 |
-| clock insertion / skew, `clk_core` | 3.8 / 0.6 ns | 3.207 / 0.310 ns at ss (3.387 in `shift`), 1.818 / 0.198 tt, 1.235 / 0.142 ff | r15, own check |
-| clock insertion / skew, loop clocks | 3.0 / 0.5 ns | 2.691 / 0.205 ns (`clk_lrx`), 2.331 / 0.161 ns (`clk_ltx`) at ss; 2.870 and 2.512 ns in `shift` | r15, own check |
-| port skew | 0.5 ns (`clk_core`), 1.2 ns (`clk_scan`, shift) | 0.164 ns and 0.802 ns at ss | r15 |
-| clock pin slew at tt | 150 ps | 136 ps (sign-off at register clock pins; own check with the SRAM clock pins) | r15 |
-| slew, capacitance | Liberty and SDC limits | met at every corner and mode | r15 |
-| hold buffers | under 8% of cell area | 0.35% (241 cells: 7 shift, 0 SRAM, 234 functional) | r15, own check |
-| utilization | 46% at the frozen outline | 46.32% (die 5,165.80 x 1,158.72 um held) | r15, own check |
-| routing, DRC, LVS | clean | router 0; sign-off routing, DRC (236 rules) and LVS pass | r15 |
-| antennas | none | none (3,593 diodes) | r15 |
-| static IR drop | under 3% on each rail | 0.05% on VDD (0.8 mV), 1.66% on VSS (29.9 mV), at tt with the workload's activity and 6 mW per SRAM | r15 |
-| power | | 159.2 mW at tt (r17 sign-off figure 159.22 mW), 79.5 mW of it in the SRAMs | r15, r17, workload activity |
-| scan chains | every chain flushes | 8 of 8 | r15, own check |
-| control outputs after reset | never unknown | 30 of 30 known | r15, own check |
-| FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` in CI on `95a94c5` |
+| clock insertion / skew, `clk_core` | 3.8 / 0.6 ns | 3.210 / 0.313 ns at ss (3.390 in `shift`), 1.823 / 0.203 tt, 1.238 / 0.144 ff | r17, own check |
+| clock insertion / skew, loop clocks | 3.0 / 0.5 ns | 2.689 / 0.206 ns (`clk_lrx`), 2.334 / 0.161 ns (`clk_ltx`) at ss; 2.869 and 2.515 ns in `shift` | r17, own check |
+| port skew | 0.5 ns (`clk_core`), 1.2 ns (`clk_scan`, shift) | 0.164 ns and 0.802 ns at ss | r17, sign-off |
+| clock pin slew at tt | 150 ps | 136 ps (sign-off at register clock pins; own check with the SRAM clock pins) | r17 |
+| slew, capacitance | Liberty and SDC limits | met at every corner and mode | r17, sign-off |
+| hold buffers | under 8% of cell area | 0.35% (241 cells: 7 shift, 0 SRAM, 234 functional) | r17, own check |
+| utilization | 46% at the frozen outline | 46.35% (die 5,165.80 x 1,158.72 um held) | r17, own check |
+| routing, DRC, LVS | clean | router 0 after the ECO; sign-off routing, DRC (236 rules) and LVS pass | r17 |
+| antennas | none | none (3,610 diodes) | r17, sign-off and own utilization check |
+| static IR drop | under 3% on each rail | 0.05% on VDD (0.8 mV), 1.66% on VSS (29.9 mV), at tt with the workload's activity and 6 mW per SRAM | r17, sign-off |
+| power | | 159.2 mW at tt, 79.5 mW of it in the SRAMs | r17, sign-off, workload activity |
+| scan chains | every chain flushes | 8 of 8 (2,238 bits, 3,365 shift cycles) | r17, own check |
+| control outputs after reset | never unknown | 30 of 30 known | r17, own check |
+| FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` in CI on `1b6d12e` |
 | protocol models | no counterexample | both pass after seven fixes | `make model` on the models of `f61ee5e` |
 
 ## What is closed and what is open
@@ -155,15 +156,15 @@ was not.
 | SDC of each mode at the block's boundary | `tlp_func.sdc`, `tlp_shift.sdc` |
 | hold buffers by cause, against 8% of standard-cell area | `hold_buffers.rpt` |
 
-On run r15's layout, `make handoff` on the same clean clone built every
-view in 6 minutes, and the port check passed: 36 ports and 408 bits in the
-LEF, each Liberty view and both netlists, 117 met5 VDD pin shapes, each on a
-VDD track, and no obstruction above met4. The views in their present form
-(late and early Liberty, checks behind five drivers) were built from run
-r16's layout, the rebuild of `10b69d8`, in about 12 minutes at 3 threads,
-and `make check-liberty` passed there at ss, tt and ff with every port
-group within 3 ps of the netlist and SPEF (integration notes, section
-Liberty views against the netlist).
+On run r17's layout (release 1.1), `make handoff` from the commits after
+`e48da1d` built every view in 12 minutes at 3 threads, and the port check
+passed: 36 ports and 408 bits in the LEF, each Liberty view and both
+netlists, 117 met5 VDD pin shapes, each on a VDD track, no obstruction above
+met4, and each early view against its late one. `make check-liberty` passed
+there at ss, tt and ff with every port group within 1 ps of the netlist and
+SPEF, against 20 ps at ss and 10 ps at tt and ff, and `make
+check-liberty-edited` failed on the edited arc as it must (runs/r17_liberty.txt,
+integration notes, section Liberty views against the netlist).
 
 ## Tools
 
@@ -189,4 +190,6 @@ and for the models Debian's `rumur`.
 | `make check-flow`, `make check-floorplan`, `make early` | the flow's own checks and early sign-off |
 
 `build/` holds every result and is not committed. A whole `make signoff`
-took about 2 hours 26 minutes (run r15) on 10 threads.
+at 10 threads took 4 hours 25 minutes in run r17, with other runs on the
+machine (detailed routing 1 hour 31 minutes, the ECO 1 hour 11 minutes,
+sign-off 51 minutes), and 2 hours 26 minutes in run r15.
