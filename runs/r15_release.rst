@@ -102,7 +102,7 @@ the figures rather than comparing them).
 The worst setup path at ss runs from ``u_ahb/read_assigned_q[0]`` to the
 output ``ahb_hrdata[24]`` in both runs. The excerpt and the worst paths
 are in runs/r15_signoff_excerpt.txt and runs/r15_worst_paths.txt, and
-runs/layout.png is r15's GDS.
+runs/r15_layout.png is r15's GDS (runs/layout.png was r15's until release 1.1).
 
 Hand-off views
 --------------
