@@ -7,6 +7,7 @@ NUM_CORES ?= 8
 BUILD = build
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD)/orfs/results/sky130hd/tlp/base
+REPORTS = $(BUILD)/orfs/reports/sky130hd/tlp/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) \
@@ -111,14 +112,25 @@ route: grt
 
 # The ECO reads parasitics extracted in a session before it and is timed on
 # new ones in a session after it, since extraction drops the router's
-# patches from the database in memory
+# patches from the database in memory. A round whose extracted result
+# misses the view's target is followed by another on that extraction, up to
+# ECO_ROUNDS. Each round's path reports are kept in REPORTS/eco_roundN.
 ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_paths.tcl
+ECO_ROUNDS = 3
 
 eco: route
-	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb $(SDC) flow/config.mk flow/rc.tcl flow/route.mk flow/eco.mk $(ECO_SCRIPTS),\
+	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb $(SDC) flow/config.mk flow/rc.tcl flow/route.mk flow/eco.mk $(ECO_SCRIPTS) Makefile,\
+		rm -rf $(REPORTS)/eco_round* $(REPORTS)/5_3_eco_after.verdict $(REPORTS)/5_3_eco_rounds.txt && \
 		TLP_ECO_EXTRACT=before $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_before && \
-		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
-		TLP_ECO_EXTRACT=after $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_after)
+		for round in $$(seq 1 $(ECO_ROUNDS)); do \
+			suffix=$$(test $$round -eq 1 || echo _round$$round); \
+			TLP_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco$$suffix && \
+			TLP_ECO_EXTRACT=after $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_after$$suffix && \
+			mkdir -p $(REPORTS)/eco_round$$round && \
+			cp $(REPORTS)/5_3_eco_paths_* $(REPORTS)/5_3_eco_endpoints_* $(REPORTS)/5_3_eco_after.verdict $(REPORTS)/eco_round$$round/ && \
+			echo $$round > $(REPORTS)/5_3_eco_rounds.txt || exit 1; \
+			grep -q '^met' $(REPORTS)/5_3_eco_after.verdict && break; \
+		done)
 
 # Fill cells, metal fill, final report and GDS. The fill rules are given on
 # the command line, since the platform's configuration sets its own after ours.

@@ -342,3 +342,37 @@ its rebuild (run r16), and release 1.1 (run r17) carries the fix.
        from the netlist with SPEF compares every port group at each corner
        (integration notes, section Liberty views against the netlist).
      - ``make check-liberty``
+
+Release 1.1 read again
+======================
+
+Release 1.1 (run r17) met setup at ss by 0.124 ns, but its own list of
+weaknesses said that the ECO's check passed only by pairs of start and end
+points. A replay of its repair compared the view with the extraction by
+endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H5
+     - The ECO's view timed every new net with no wire, since each read of
+       a SPEF at a corner drops the estimate of every net that the file
+       lacks, and it kept old extracted wires on nets that a buffer had
+       split or a pin swap had changed. The path from
+       ``u_ahb/read_pool_q[3]`` to ``ahb_hrdata[21]`` through three new
+       buffers read +0.587 ns in the view and +0.123 ns extracted. The
+       repair chased a view that mixed both errors over five passes (70
+       buffers, 317 resizes).
+     - high
+     - Nets whose pins changed are left out of the SPEF that the view
+       reads and estimated again after it. The repair aims at the view's
+       target, and another round runs on the extraction where it misses
+       the target. The own check compares by endpoint.
+     - own check ``eco_view``, seen to fail on a second round run with
+       release 1.1's view; trial r18t on r17's layout

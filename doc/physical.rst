@@ -564,27 +564,35 @@ west region.
        gate area in the flow's copies of their LEF, so the nets into them
        are protected too.
    * - ECO
-     - Three sessions. The first extracts the routed database at ss, tt
-       and ff with the kit's rules, as sign-off does, and writes only SPEF.
-       The second reads those, reads the constraints again after them so
-       that port budgets count from the extracted clock arrivals, repairs
-       slew and capacitance, then setup at ss and hold at ff and tt
-       (margins 0.10 and 0.05 ns, flow/eco.mk). The repair times the nets
-       that it changes on their global routes, which read the AHB read
-       data 0.14 ns fast on run r15's layout, so the extracted parasitics
-       are then read again and the repair is judged with the changed nets
-       on their old wires. Until that view clears the margin by 0.03 ns
-       (the tolerance of the ECO's own check), up to four more passes aim
-       over the margin by the shortfall. The session then legalises only
-       the new and resized cells, clears the nets whose stored wire ends
-       bare on a pin at an edge of the router's first-pass tiles (where the
-       router would stop with DRT-1231, run record r16), routes the changed
-       nets again, repairs antennas in up to three rounds and writes the
-       database. The third extracts the result, reports the repair's 20
-       worst setup paths at ss on it, and the own check ``eco_view`` sets
-       them beside the view. No session that writes the
-       database extracts, since extraction drops the router's patches from
-       the database in memory: run r12's ECO stage had written out all
+     - Rounds of three sessions. The first extracts the routed database at
+       ss, tt and ff with the kit's rules, as sign-off does, and writes
+       only SPEF. The second reads those, reads the constraints again after
+       them so that port budgets count from the extracted clock arrivals,
+       repairs slew and capacitance, then setup at ss to the margin and
+       tolerance (0.10 and 0.03 ns, flow/eco.mk) and hold at ff and tt
+       (0.05 ns). The repair times the nets that it changes on the global
+       routes. Its view then puts every net whose pins are unchanged back
+       on its extracted wires and leaves the nets whose pins changed (new
+       nets, nets split by a buffer, pin swaps) on the estimate, which is
+       made again after each read of the SPEF since the read drops it (run
+       record "r17: the ECO's view by endpoint"). Until
+       that view clears the margin by the tolerance, up to four more passes
+       aim over the target by the shortfall. The session then legalises
+       only the new and resized cells, clears the nets whose stored wire
+       ends bare on a pin at an edge of the router's first-pass tiles
+       (where the router would stop with DRT-1231, run record r16), routes
+       the changed nets again, repairs antennas in up to three rounds and
+       writes the database. The third extracts the result and times it.
+       Where setup at ss misses the margin and tolerance or hold its
+       margin, another round repairs that extraction, up to three rounds.
+       A later round times the nets that it changes on the placement
+       estimate (flow/rc.tcl), since the global routes that the round before
+       left stop the estimate on a reset net (RSZ-0074). The own check
+       ``eco_view`` sets the last round's 20 worst setup paths at ss beside
+       the same paths extracted after rerouting, and every endpoint below
+       the target beside its worst path in the view. No session that writes
+       the database extracts, since extraction drops the router's patches
+       from the database in memory: run r12's ECO stage had written out all
        4,768 of them lost, which sign-off read as 1,597 met3 minimum-area
        faults.
    * - finishing
@@ -611,7 +619,8 @@ sign-off on the final layout in both modes at every corner, and then runs
 the project's own checks: the scan shift simulation, the four-state check
 after reset, the proof behind the shift-mode false paths, clock insertion,
 skew and slew at each corner and mode, hold buffers by cause, the ECO's
-view of its worst setup paths against their extraction, and utilization.
+view of its worst setup paths and endpoints against their extraction, and
+utilization.
 
 
 Scan

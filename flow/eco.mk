@@ -20,8 +20,8 @@ export TLP_ECO_CORNER_FILES = slow ss_100C_1v60 max fast ff_n40C_1v95 min typica
 # since the drivers it resized on long nets were timed on an estimate that
 # undervalued their wires. The estimate is now fitted to extraction
 # (flow/rc.tcl), but on run r15's layout it still read the repaired AHB read
-# data 0.14 ns fast, so the repair is judged again with the changed nets on
-# their extracted wires (flow/eco.tcl).
+# data 0.14 ns fast, so the repair is judged again with every net whose pins
+# it left alone on its extracted wires (flow/eco.tcl).
 export TLP_ECO_SETUP_MARGIN = 0.10
 
 # What rerouting may take from the repair's view of a setup path, as the
@@ -29,3 +29,10 @@ export TLP_ECO_SETUP_MARGIN = 0.10
 # setup margin by as much, so that the margin holds once rerouted.
 export TLP_ECO_VIEW_TOLERANCE = 0.03
 export TLP_ECO_HOLD_MARGIN = 0.05
+
+# Rounds count from 1, which repairs the detailed route, and another runs
+# while the extraction misses the target (Makefile, ECO_ROUNDS). The view
+# and the extraction after it are compared by endpoint over every endpoint
+# below the bound (ns at ss).
+export TLP_ECO_ROUND ?= 1
+export TLP_ECO_ENDPOINT_BOUND = 0.6

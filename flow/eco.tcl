@@ -1,25 +1,41 @@
 # Timing ECO on the routed database
 
+# The first round repairs the detailed route on its extraction, and each
+# later round the round before on its own (TLP_ECO_ROUND, flow/eco.mk)
+set eco_round $::env(TLP_ECO_ROUND)
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(CORNERS) $::env(TLP_ECO_CORNERS)
-load_design 5_2_route_drt.odb 3_place.sdc
+load_design [expr {$eco_round == 1 ? "5_2_route_drt.odb" : "5_2_route.odb"}] 3_place.sdc
 
 # The global routes give the repair an estimate for the nets that it makes
 # or changes. Without one it times them with no wire at all (EST-0027), and
 # a buf_1 that it put on a long net came out at 5.6 ns of slew once routed.
 # Every other net keeps the parasitics read over the estimate, which a
 # session of its own extracted (flow/eco_extract.tcl).
-estimate_parasitics -global_routing
-set round before
+# Later rounds time the nets that they change on the placement estimate,
+# which is fitted to extraction (flow/rc.tcl). The global routes that the
+# round before left stop the repair's estimate on a reset net whose pin has
+# lost its access point (RSZ-0074 in a trial on run r17's layout), also
+# after a fresh global route of the whole netlist.
+if {$eco_round == 1} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+set round [expr {$eco_round == 1 ? "before" : "after"}]
 source flow/eco_timing.tcl
 source flow/eco_paths.tcl
-lassign [report_eco before] setup_before hold_before slew_before cap_before
-file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/5_3_eco_paths_view* $::env(REPORTS_DIR)/5_3_eco_touched.txt]
+lassign [report_eco "round $eco_round, before"] setup_before hold_before slew_before cap_before
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/5_3_eco_paths_view* $::env(REPORTS_DIR)/5_3_eco_endpoints_view.txt \
+                    $::env(REPORTS_DIR)/5_3_eco_touched.txt]
 
 # Repair only where the stage is switched on (TLP_ECO_REPAIR, flow/route.mk)
-# and something misses. The routed database is written unchanged otherwise.
+# and setup misses the view's target or hold its margin. The routed database
+# is written unchanged otherwise.
+set setup_view_target [expr {$::env(TLP_ECO_SETUP_MARGIN) + $::env(TLP_ECO_VIEW_TOLERANCE)}]
 set repair [expr {[info exists ::env(TLP_ECO_REPAIR)] && $::env(TLP_ECO_REPAIR)}]
-set misses [expr {$setup_before < 0 || $hold_before < 0 || $slew_before > 0 || $cap_before > 0}]
+set misses [expr {$setup_before < $setup_view_target || $hold_before < $::env(TLP_ECO_HOLD_MARGIN) ||
+                  $slew_before > 0 || $cap_before > 0}]
 if {$repair && $misses} {
     set block [ord::get_db_block]
     set_dont_use $::env(DONT_USE_CELLS)
@@ -48,45 +64,72 @@ if {$repair && $misses} {
     global_route -start_incremental
     repair_design_helper
     report_eco "after repair_design"
-    set margins [list -setup_margin $::env(TLP_ECO_SETUP_MARGIN) -hold_margin $::env(TLP_ECO_HOLD_MARGIN)]
+    # Setup is repaired to the view's target, since a later round starts
+    # above the margin itself
+    set margins [list -setup_margin $setup_view_target -hold_margin $::env(TLP_ECO_HOLD_MARGIN)]
     repair_timing -setup {*}$margins -verbose
     report_eco "after setup repair"
     repair_timing -hold {*}$margins -verbose
     report_eco "after hold repair"
 
-    # Changed nets on their extracted wires
-    # The repair times every net that it changes on its global route from then
-    # on, and on run r15's layout that estimate read the AHB read data 0.14 ns
-    # faster than the same cells on their extracted wires. A resized or
-    # swapped cell keeps its nets and their guides, and the router lays them
-    # again much as before, so the extracted parasitics are read once more
-    # and the repair is judged on them. It must clear its margin there by the
-    # tolerance that rerouting may cost (TLP_ECO_VIEW_TOLERANCE). Where it
-    # falls short, the next pass aims over the margin by the shortfall, which
-    # is what the estimate missed. Only the nets of new cells stay on the
-    # estimate.
-    set setup_aim $::env(TLP_ECO_SETUP_MARGIN)
-    set setup_view_target [expr {$::env(TLP_ECO_SETUP_MARGIN) + $::env(TLP_ECO_VIEW_TOLERANCE)}]
+    # The repair's view
+    # The repair times every net that it changes on the estimate from then
+    # on, and on run r15's layout the global routes read the AHB read data
+    # 0.14 ns faster than the same cells on their extracted wires. A resized
+    # cell keeps its nets and their guides, and the router lays them again
+    # much as before, so the view puts every net whose pins are unchanged
+    # back on its extracted wires. A net whose pins changed (a new net, a net
+    # split by a buffer or a pin swap) stays on the estimate, since its old
+    # wire no longer fits: with it, a pin swap in a trial on run r17's layout
+    # read 0.037 ns better than its extraction after rerouting. Each read of
+    # a SPEF at a corner drops the estimates of every net that it lacks, so
+    # those nets are estimated again after it. Until run r17 they were timed
+    # with no wire at all, and a path through three new buffers read
+    # 0.464 ns better than its extraction (run record "r17: the ECO's view by
+    # endpoint"). The view must clear the margin by the tolerance that
+    # rerouting may cost (TLP_ECO_VIEW_TOLERANCE). Where it falls short, the
+    # next pass aims over that target by the shortfall, which is what the
+    # estimate missed.
+    set view_nets $::env(RESULTS_DIR)/5_3_eco_view_nets.txt
+    set setup_aim $setup_view_target
     for {set pass 1} {$pass <= 5} {incr pass} {
-        foreach {corner file} $spef_files {
-            read_spef -corner $corner $file
+        set changed_nets {}
+        foreach net [$block getNets] {
+            set name [$net getName]
+            if {[$net getSigType] ni {POWER GROUND} &&
+                (![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net])} {
+                lappend changed_nets $name
+            }
         }
-        lassign [report_eco "pass $pass, changed nets on their extracted wires"] \
+        set channel [open $view_nets w]
+        puts $channel [join $changed_nets \n]
+        close $channel
+        foreach {corner file} $spef_files {
+            set view_spef $::env(RESULTS_DIR)/5_3_eco_view_$corner.spef
+            puts [exec python3 scripts/spef_without.py $view_nets $file $view_spef]
+            read_spef -corner $corner $view_spef
+        }
+        foreach name $changed_nets {
+            est::estimate_parasitic_net [get_nets $name]
+        }
+        lassign [report_eco "pass $pass, [llength $changed_nets] changed nets on the estimate, the rest extracted"] \
             setup_view hold_view slew_view cap_view
         if {$setup_view >= $setup_view_target && $hold_view >= $::env(TLP_ECO_HOLD_MARGIN)} {
             break
         }
         if {$pass == 5} {
-            puts [format "eco: the view on extracted wires stays %.3f ns short of %.3f ns after five passes" \
+            puts [format "eco: the view stays %.3f ns short of %.3f ns after five passes" \
                 [expr {$setup_view_target - $setup_view}] $setup_view_target]
             break
         }
-        set setup_aim [expr {$setup_aim + max(0.0, $::env(TLP_ECO_SETUP_MARGIN) - $setup_view)}]
+        set setup_aim [expr {$setup_aim + max(0.0, $setup_view_target - $setup_view)}]
         puts [format "eco: pass %d aims at %.3f ns of setup on the estimate" [expr {$pass + 1}] $setup_aim]
         repair_timing -setup -setup_margin $setup_aim -hold_margin $::env(TLP_ECO_HOLD_MARGIN) -verbose
         repair_timing -hold {*}$margins -verbose
     }
+    file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/5_3_eco_view_*.spef]
     write_eco_paths view
+    write_eco_endpoints view $::env(TLP_ECO_ENDPOINT_BOUND)
 
     # Only new and resized cells move in legalization
     foreach inst [$block getInsts] {
@@ -244,7 +287,7 @@ if {$repair && $misses} {
         puts "eco: [dict size $edge_nets] nets with a wire end on a pin at a tile edge are routed again"
 
         # Only what the router prints from here on is searched for stopped pins
-        set log $::env(LOG_DIR)/5_3_eco.log
+        set log $::env(LOG_DIR)/[expr {$::env(TLP_ECO_ROUND) == 1 ? "5_3_eco" : "5_3_eco_round$::env(TLP_ECO_ROUND)"}].log
         set start [expr {[file exists $log] ? [file size $log] : 0}]
         set retried {}
         for {set round 1} {$round <= 8} {incr round} {

@@ -24,7 +24,7 @@ foreach {corner name model} $::env(TLP_ECO_CORNER_FILES) {
 }
 
 source flow/eco_timing.tcl
-report_eco "$round, extracted"
+lassign [report_eco "$round, extracted"] setup hold slews caps
 
 # The repair's worst paths, extracted after rerouting
 source flow/eco_paths.tcl
@@ -32,4 +32,18 @@ write_eco_paths $round
 set pairs $::env(REPORTS_DIR)/5_3_eco_paths_view.pairs
 if {$round eq "after" && [file exists $pairs]} {
     write_eco_paths after_view $pairs
+}
+
+# The stage runs another round while setup misses the view's target or hold
+# its margin on the extracted layout
+if {$round eq "after"} {
+    write_eco_endpoints after $::env(TLP_ECO_ENDPOINT_BOUND)
+    set target [expr {$::env(TLP_ECO_SETUP_MARGIN) + $::env(TLP_ECO_VIEW_TOLERANCE)}]
+    set met [expr {$setup >= $target && $hold >= $::env(TLP_ECO_HOLD_MARGIN) && $slews == 0 && $caps == 0}]
+    set verdict [format "%s setup %.3f ns against %.3f, hold %.3f ns against %.3f, %d slew and %d capacitance violations" \
+        [expr {$met ? "met" : "short"}] $setup $target $hold $::env(TLP_ECO_HOLD_MARGIN) $slews $caps]
+    set channel [open $::env(REPORTS_DIR)/5_3_eco_after.verdict w]
+    puts $channel $verdict
+    close $channel
+    puts "eco: $verdict"
 }

@@ -59,3 +59,19 @@ proc eco_path_point {name port_option pin_option} {
     }
     return [list $pin_option $pin]
 }
+
+# Worst setup slack at ss of every endpoint below a bound, from any start
+# point, for the comparison of the view with the extraction by endpoint
+proc write_eco_endpoints {name bound} {
+    set file $::env(REPORTS_DIR)/5_3_eco_endpoints_$name.txt
+    set channel [open $file w]
+    puts $channel "# worst setup slack at ss in ns of each endpoint below $bound ns"
+    set count 0
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 \
+                     -endpoint_path_count 1 -slack_max $bound -sort_by_slack] {
+        puts $channel "[get_full_name [get_property $end endpoint]] [format %.4f [expr {[$end slack] * 1e9}]]"
+        incr count
+    }
+    close $channel
+    puts "eco: $count endpoints below $bound ns at ss written to $file"
+}

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 
@@ -41,10 +42,64 @@ def load(name):
     return paths
 
 
+def endpoint_table(name):
+    """Worst setup slack by endpoint, and the bound below which the table is complete."""
+    slacks = {}
+    bound = None
+    with open(name) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                match = re.search(r"below (\S+) ns", line)
+                if match:
+                    bound = float(match.group(1))
+                continue
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"eco_paths: {name}:{number}: unparsed line")
+            slacks[fields[0]] = float(fields[1])
+    if bound is None:
+        sys.exit(f"eco_paths: {name}: no bound in the header")
+    return slacks, bound
+
+
+def compare_endpoints(view_name, after_name, tolerance, target):
+    """Every endpoint below the target after rerouting against its worst path in the view."""
+    view, view_bound = endpoint_table(view_name)
+    after, after_bound = endpoint_table(after_name)
+    if target >= after_bound:
+        sys.exit(f"eco_paths: the target {target} ns is not below the bound {after_bound} ns of {after_name}")
+    print(f"\nby endpoint, every endpoint below {target:.3f} ns after rerouting")
+    print(f"{'endpoint':50} {'view':>8} {'after':>7} {'loss':>7}")
+    misses = 0
+    worst_loss = None
+    for endpoint, slack in sorted(after.items(), key=lambda item: item[1]):
+        if slack >= target:
+            break
+        if endpoint in view:
+            view_slack = view[endpoint]
+            shown = f"{view_slack:+8.3f}"
+        else:
+            view_slack = view_bound
+            shown = f">{view_bound:+7.3f}"
+        loss = view_slack - slack
+        worst_loss = loss if worst_loss is None else max(worst_loss, loss)
+        miss = loss > tolerance
+        misses += miss
+        print(f"{endpoint[:50]:50} {shown} {slack:+7.3f} {loss:+7.3f}{'  over' if miss else ''}")
+    if worst_loss is None:
+        print(f"no endpoint below {target:.3f} ns after rerouting: 0 endpoints over")
+    else:
+        print(f"worst loss {worst_loss:+.3f} ns by endpoint against a tolerance of {tolerance:.3f} ns: {misses} endpoints over")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("view", help="paths of the repair's view (JSON)")
     parser.add_argument("after", help="the same start and end points after rerouting (JSON)")
+    parser.add_argument("--endpoints", nargs=2, metavar=("VIEW", "AFTER"),
+                        help="worst slack by endpoint in the view and after rerouting; "
+                             "an endpoint below the target may lose at most the tolerance")
     parser.add_argument("--touched", help="nets that the ECO routed again, one per line")
     parser.add_argument("--tolerance", type=float, help="largest loss per path in ns; more fails")
     parser.add_argument("--target", type=float, default=None,
@@ -103,8 +158,12 @@ def main():
         if args.target is not None:
             print(f" where a path ends below the view target of {args.target:.3f} ns", end="")
         print(f": {misses} paths over")
-        if misses:
-            sys.exit(1)
+    if args.endpoints:
+        if args.tolerance is None or args.target is None:
+            sys.exit("eco_paths: --endpoints needs --tolerance and --target")
+        misses += compare_endpoints(*args.endpoints, args.tolerance, args.target)
+    if misses:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
