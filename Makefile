@@ -113,10 +113,13 @@ route: grt
 # The ECO reads parasitics extracted in a session before it and is timed on
 # new ones in a session after it, since extraction drops the router's
 # patches from the database in memory. A round whose extracted result
-# misses the view's target is followed by another on that extraction, up to
-# ECO_ROUNDS. Each round's path reports are kept in REPORTS/eco_roundN.
+# misses the view's target can be followed by another on that extraction,
+# up to ECO_ROUNDS, and each round's path reports are kept in
+# REPORTS/eco_roundN. The stage runs one round: in a trial on a result that
+# already met the target, a second round, made to aim higher, lost 0.037 ns
+# at ss once rerouted (run record r18t).
 ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_paths.tcl
-ECO_ROUNDS = 3
+ECO_ROUNDS = 1
 
 eco: route
 	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb $(SDC) flow/config.mk flow/rc.tcl flow/route.mk flow/eco.mk $(ECO_SCRIPTS) Makefile,\

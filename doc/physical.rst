@@ -582,12 +582,15 @@ west region.
        ends bare on a pin at an edge of the router's first-pass tiles
        (where the router would stop with DRT-1231, run record r16), routes
        the changed nets again, repairs antennas in up to three rounds and
-       writes the database. The third extracts the result and times it.
-       Where setup at ss misses the margin and tolerance or hold its
-       margin, another round repairs that extraction, up to three rounds.
-       A later round times the nets that it changes on the placement
-       estimate (flow/rc.tcl), since the global routes that the round before
-       left stop the estimate on a reset net (RSZ-0074). The own check
+       writes the database. The third extracts the result, times it and
+       writes whether setup at ss meets the margin and tolerance and hold
+       its margin. The stage can run further rounds on that extraction
+       (``ECO_ROUNDS``), each timing the nets that it changes on the
+       placement estimate (flow/rc.tcl) and only resizing cells and
+       swapping pins, since the global routes that the round before left
+       stop the estimate and the repair's buffering on nets whose pins they
+       no longer reach (RSZ-0074). It runs one round: in a trial, a second
+       round lost 0.037 ns at ss once rerouted (run record r18t). The own check
        ``eco_view`` sets the last round's 20 worst setup paths at ss beside
        the same paths extracted after rerouting, and every endpoint below
        the target beside its worst path in the view. No session that writes

@@ -30,7 +30,7 @@ export TLP_ECO_SETUP_MARGIN = 0.10
 export TLP_ECO_VIEW_TOLERANCE = 0.03
 export TLP_ECO_HOLD_MARGIN = 0.05
 
-# Rounds count from 1, which repairs the detailed route, and another runs
+# Rounds count from 1, which repairs the detailed route, and another can run
 # while the extraction misses the target (Makefile, ECO_ROUNDS). The view
 # and the extraction after it are compared by endpoint over every endpoint
 # below the bound (ns at ss).

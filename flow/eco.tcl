@@ -65,9 +65,13 @@ if {$repair && $misses} {
     repair_design_helper
     report_eco "after repair_design"
     # Setup is repaired to the view's target, since a later round starts
-    # above the margin itself
+    # above the margin itself. A later round only resizes and swaps pins:
+    # buffering and cloning build their trees from the global routes, which
+    # the round before left stale, and stopped there with RSZ-0074 in a
+    # trial on the result of trial r18t.
     set margins [list -setup_margin $setup_view_target -hold_margin $::env(TLP_ECO_HOLD_MARGIN)]
-    repair_timing -setup {*}$margins -verbose
+    set moves [expr {$eco_round == 1 ? {} : {-skip_buffering -skip_gate_cloning -skip_buffer_removal}}]
+    repair_timing -setup {*}$margins {*}$moves -verbose
     report_eco "after setup repair"
     repair_timing -hold {*}$margins -verbose
     report_eco "after hold repair"
@@ -124,7 +128,7 @@ if {$repair && $misses} {
         }
         set setup_aim [expr {$setup_aim + max(0.0, $setup_view_target - $setup_view)}]
         puts [format "eco: pass %d aims at %.3f ns of setup on the estimate" [expr {$pass + 1}] $setup_aim]
-        repair_timing -setup -setup_margin $setup_aim -hold_margin $::env(TLP_ECO_HOLD_MARGIN) -verbose
+        repair_timing -setup -setup_margin $setup_aim -hold_margin $::env(TLP_ECO_HOLD_MARGIN) {*}$moves -verbose
         repair_timing -hold {*}$margins -verbose
     }
     file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/5_3_eco_view_*.spef]

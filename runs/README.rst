@@ -5,7 +5,7 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss 1.60 V 100 C in the ``func`` mode with placement parasitics and ideal
 clocks, unless the row or the record says otherwise. ``signoff.csv`` holds
-the figures that sign-off recorded for r15, written over those of the
+the figures that sign-off recorded for r17, written over those of the
 earlier passes, whose main figures stand in their records. Hold before the clock tree is
 listed for information only.
 
@@ -185,3 +185,23 @@ listed for information only.
      - 0
      - 0 router (ECO routed in one pass, 0 antenna nets)
      - see the record
+   * - `r17, by endpoint <r17_eco_endpoints.rst>`_
+     - ``e48da1d``
+     - replay of r17's ECO repair without routing, on copies of its
+       databases; view and extraction compared by endpoint (ss)
+     - view +0.077, after +0.123 (func ss)
+     -
+     -
+     -
+     -
+     -
+   * - `r18t <r18t_eco_rounds.rst>`_
+     - ``e184c24`` on r17's detailed route
+     - ECO stage only, with the view that restores estimates and the
+       rounds; extracted, ss, tt and ff
+     - view +0.253, after +0.200 (func ss)
+     - 0
+     - +0.086 at ff (ECO's own timing)
+     - 0
+     - 0 router, 0 antenna nets
+     - not measured

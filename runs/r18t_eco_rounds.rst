@@ -18,10 +18,11 @@ What changed in the ECO
   again after the read. Every other net is on its extracted wires.
 - The repair aims at the view's target (margin 0.10 ns and tolerance
   0.03 ns), not at the margin alone.
-- The stage extracts the result of each round and, where setup at ss misses
-  the target or hold its margin of 0.05 ns, runs another round on that
-  extraction, up to three. A later round times the nets that it changes on
-  the placement estimate.
+- The stage extracts the result of each round and writes whether setup at
+  ss meets the target and hold its margin of 0.05 ns. It can run another
+  round on that extraction, which times the nets that it changes on the
+  placement estimate. The trial ran with up to three rounds (``e184c24``);
+  after the second-round trial below, the stage runs one.
 - The own check ``eco_view`` compares the last round's view with its
   extraction by endpoint too: every endpoint below the target after
   rerouting may lose at most 0.03 ns against its worst path in the view.
@@ -86,6 +87,35 @@ was 0.280 ns. The
 view's 20 worst paths lost between -0.045 and +0.049 ns. No endpoint ends
 below the target, so the own check passes (``scripts/eco_view.sh`` on the
 trial's build).
+
+Sign-off on the trial's layout
+------------------------------
+
+``make signoff NUM_CORES=10`` on the same build folder ran the finish stage
+on the trial's result and then sign-off: ``SIGNOFF PASS tlp: 28 passed``,
+with setup at ss +0.200 ns in ``func`` (``ahb_hrdata[25]``, as the ECO's
+extraction read it) and +4.391 ns in ``shift``, setup at tt +2.904 ns and at
+ff +3.786 ns, and hold +0.319, +0.207 and +0.100 ns at ss, tt and ff. This
+is sign-off on a trial layout, not a release: the build folder was not
+empty, and the locked limits and recorded figures were not compared. The
+own checks then ended ``signoff: 8 passed, 0 failed``, the ECO's view check
+by endpoint among them, and utilization read 46.33%.
+
+A second round on the trial's result
+------------------------------------
+
+The trial met the target in one round, so a second round was run on its
+result by hand, at 4 threads, with the tolerance raised to 0.15 ns so that
+it had something to repair (target 0.25 ns). Its first attempt stopped in
+the repair's buffering with RSZ-0074 on ``u_ahb/net19511`` (the global
+routes reach 1 of its pins), so a later round now only resizes cells and
+swaps pins. With that it ran through: five passes (106 cells resized, pins
+swapped on 120), a view of +0.237 ns at ss, 920 nets routed again, two
+antenna rounds, no antenna net left, and +0.163 ns extracted, at
+``ahb_hrdata[6]``, which lost 0.084 ns against the view. The round made
+setup 0.037 ns worse than the result it started from, so the stage runs
+one round (``ECO_ROUNDS = 1`` in the Makefile) and the later rounds stay
+for a case that needs them.
 
 Not run
 -------

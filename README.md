@@ -39,8 +39,10 @@ extracted wires, the route's DRT-1231 fix, more antenna rounds and an own
 check of its view), the bench and the formal proofs. The commits after
 `e48da1d` change documents, run records, the hand-off views and their
 comparison (`make handoff`, `make check-liberty`), the script that writes
-the sign-off excerpts, and `runs/signoff.csv`. The hand-off views and their
-comparison below were made from those later commits on r17's layout.
+the sign-off excerpts, `runs/signoff.csv`, and since `e184c24` the ECO
+stage (its view and its own check, see below), which release 1.1 does not
+contain. The hand-off views and their comparison below were
+made from those later commits on r17's layout.
 
 ## Targets and results
 
@@ -95,19 +97,29 @@ the clock tree is padded on an estimate fitted to r13's extracted spine
 
 Open, and weaknesses that we know of:
 
-- Setup at ss is +0.124 ns in r17 (sign-off, `func`), at an AHB read data
-  output, where r15 had +0.011 ns. Run r16 traced r15's loss to the ECO's
-  estimate of the nets that its repair changes (3 to 7 fF low on short
-  nets), and the ECO now judges its repair with those nets on their
-  extracted wires. In r17 five passes left that view at +0.077 ns, short of
-  its target of 0.13 ns on an internal path that a new buffer had split,
-  and rerouting gave +0.123 ns (run record r17). The margin rests on the
-  view's pessimism there, not on a view that met its target.
-- The ECO's own check compares each of the view's 20 worst paths with the
-  path of the same start and end point after rerouting, and passed in r17.
-  Compared by endpoint, it would have failed: after rerouting, the worst
-  path into `ahb_hrdata[21]` came from another start point at +0.123 ns,
-  where the view's worst path into that output read +0.338 ns.
+- Release 1.1's setup margin at ss, +0.124 ns (r17, sign-off, `func`, at
+  `ahb_hrdata[21]`), came from an ECO view that was wrong both ways. A
+  replay of r17's repair (run record "r17: the ECO's view by endpoint")
+  found that the view timed every new net with no wire, since each read of
+  a SPEF at a corner drops the estimate of every net that the file lacks,
+  and kept old extracted wires on nets that a buffer had split. By endpoint,
+  19 of 141 endpoints lost more than 0.03 ns once rerouted, up to 0.280 ns,
+  and `ahb_hrdata[21]` ended at +0.123 ns, below the view's target of
+  0.13 ns, where the view read +0.338 ns. Release 1.1's own check compared
+  pairs of start and end points only, and passed.
+- Since release 1.1 the ECO leaves every net whose pins changed out of the
+  SPEF that its view reads and estimates it again, aims at the view's
+  target, and its own check compares by endpoint (`e184c24`). Tried on
+  r17's detailed route (run record r18t), it gave +0.200 ns at ss
+  extracted and in sign-off on that trial layout (SIGNOFF PASS, own checks
+  8 of 8), with 6 of 97 endpoints losing more than 0.03 ns against the
+  view, the largest 0.083 ns, and none ending below the target. The view
+  and the extraction therefore still part by up to 0.08 ns on an endpoint
+  that clears the target, which the check allows.
+- The stage can repair its own extraction in further rounds, but a second
+  round on the trial's result, made to aim higher, lost 0.037 ns once
+  rerouted, so it runs one round. A miss of the target after that round is
+  left to sign-off.
 - The ECO's detailed route no longer stops on pin access. The detailed
   route had stored two reset wires with a bare end on an edge of the
   router's first-pass tiles (DRT-1231 in r14 to r16); the ECO clears those
