@@ -39,9 +39,9 @@ extracted wires, the route's DRT-1231 fix, more antenna rounds and an own
 check of its view), the bench and the formal proofs. The commits after
 `e48da1d` change documents, run records, the hand-off views and their
 comparison (`make handoff`, `make check-liberty`), the script that writes
-the sign-off excerpts, `runs/signoff.csv`, and since `e184c24` the ECO
-stage (its view and its own check, see below), which release 1.1 does not
-contain. The hand-off views and their comparison below were
+the sign-off excerpts, `runs/signoff.csv`, and since `e184c24` and `af4ef1d` the
+ECO stage (its view, its own check and its rounds, see below), which
+release 1.1 does not contain. The hand-off views and their comparison below were
 made from those later commits on r17's layout.
 
 ## Targets and results
