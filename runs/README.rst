@@ -205,3 +205,13 @@ listed for information only.
      - 0
      - 0 router, 0 antenna nets
      - not measured
+   * - `r18 <r18_clean_run.rst>`_
+     - ``e184c24``
+     - clean ``make signoff`` from an empty build, through the finish
+       stage; sign-off not ended (ECO extracted, ss, tt and ff)
+     - +0.187 (func ss, after the ECO)
+     - 0
+     - +0.083 at ff (ECO's own timing)
+     - 0
+     - 0 router, 0 antenna nets
+     - not measured

@@ -116,6 +116,12 @@ Open, and weaknesses that we know of:
   view, the largest 0.083 ns, and none ending below the target. The view
   and the extraction therefore still part by up to 0.08 ns on an endpoint
   that clears the target, which the check allows.
+- Run r18, a clean `make signoff` of `e184c24` (run record "r18: a clean
+  run of the changed ECO"), repeated the trial: one ECO round, +0.187 ns at
+  ss extracted (`ahb_hrdata[22]`), 8 of 75 endpoints losing more than
+  0.03 ns against the view, the largest 0.093 ns, none below the target,
+  and the ECO's check passing. Its sign-off had not ended when the session
+  closed, so there is no release from the changed ECO yet.
 - The stage can repair its own extraction in further rounds, but a second
   round on the trial's result, made to aim higher, lost 0.037 ns once
   rerouted, so it runs one round. A miss of the target after that round is
