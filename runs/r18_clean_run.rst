@@ -31,19 +31,19 @@ rounds. Before the ECO, setup at ss read -0.069 ns as in r17.
 The ECO
 -------
 
-====================================  ================  ================
-                                      r17 (release 1.1)  r18
-====================================  ================  ================
-view, pass 1                          -0.031 ns         +0.046 ns
-view, last pass                       +0.077 ns (5)     +0.254 ns (4)
-buffers inserted                      70                7 (3 removed)
-nets routed again                     2,297             841
-route                                 one pass          one pass
-antenna rounds, nets left             2, 0              1, 0
-setup at ss, extracted after          +0.123 ns         +0.187 ns
-hold at ss, ff, tt, extracted after   +0.322, +0.084,   +0.323, +0.083,
-                                      +0.207 ns         +0.207 ns
-====================================  ================  ================
+========================================  ==================  ==================
+                                          r17 (release 1.1)   r18
+========================================  ==================  ==================
+view, pass 1                              -0.031 ns           +0.046 ns
+view, last pass                           +0.077 ns (5)       +0.254 ns (4)
+buffers inserted                          70                  7 (3 removed)
+nets routed again                         2,297               841
+route                                     one pass            one pass
+antenna rounds, nets left                 2, 0                1, 0
+setup at ss, extracted after              +0.123 ns           +0.187 ns
+hold at ss, ff, tt, extracted after       +0.322, +0.084,     +0.323, +0.083,
+                                          +0.207 ns           +0.207 ns
+========================================  ==================  ==================
 
 The worst endpoint after rerouting is ``ahb_hrdata[22]`` at +0.187 ns. By
 endpoint, of the 75 endpoints below 0.6 ns at ss in the view, 8 lost more

@@ -49,24 +49,24 @@ The whole ECO on r17's detailed route
 results, from the detailed route (``5_2_route_drt.odb``) on, with every
 earlier stage reported unchanged:
 
-====================================  ================  ================
-                                      r17 (release 1.1)  trial
-====================================  ================  ================
-setup at ss before the ECO            -0.069 ns         -0.069 ns
-view, pass 1                          -0.031 ns         +0.046 ns
-view, last pass                       +0.077 ns (5)     +0.253 ns (4)
-aim of the last pass, on the estimate 0.424 ns          0.252 ns
-buffers inserted                      70                7 (3 removed)
-cells resized, pins swapped           317, 188          84, 64
-nets routed again                     2,297             838
-route                                 one pass          one pass
-antenna rounds, nets left             2, 0              2, 0
-setup at ss, extracted after          +0.123 ns         +0.200 ns
-hold at ss, ff, tt, extracted after   +0.322, +0.084,   +0.322, +0.086,
-                                      +0.207 ns         +0.207 ns
-rounds                                1                 1 (target met)
-ECO stage time at 10 threads          1 h 11 min        58 min
-====================================  ================  ================
+========================================  ==================  ==================
+                                          r17 (release 1.1)   trial
+========================================  ==================  ==================
+setup at ss before the ECO                -0.069 ns           -0.069 ns
+view, pass 1                              -0.031 ns           +0.046 ns
+view, last pass                           +0.077 ns (5)       +0.253 ns (4)
+aim of the last pass, on the estimate     0.424 ns            0.252 ns
+buffers inserted                          70                  7 (3 removed)
+cells resized, pins swapped               317, 188            84, 64
+nets routed again                         2,297               838
+route                                     one pass            one pass
+antenna rounds, nets left                 2, 0                2, 0
+setup at ss, extracted after              +0.123 ns           +0.200 ns
+hold at ss, ff, tt, extracted after       +0.322, +0.084,     +0.322, +0.086,
+                                          +0.207 ns           +0.207 ns
+rounds                                    1                   1 (target met)
+ECO stage time at 10 threads              1 h 11 min          58 min
+========================================  ==================  ==================
 
 Pass 1 read +0.046 ns, where the repair's own estimate read +0.130 ns: the
 nets of the 18 resized cells and 14 pin swaps that kept their pins are
