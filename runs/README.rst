@@ -207,11 +207,11 @@ listed for information only.
      - not measured
    * - `r18 <r18_clean_run.rst>`_
      - ``e184c24``
-     - clean ``make signoff`` from an empty build, through the finish
-       stage; sign-off not ended (ECO extracted, ss, tt and ff)
-     - +0.187 (func ss, after the ECO)
+     - clean ``make signoff`` from an empty build: SIGNOFF PASS, both
+       modes, ss, tt and ff; own checks not run to the end
+     - +0.187 (func ss)
      - 0
-     - +0.083 at ff (ECO's own timing)
+     - +0.100 (least over modes and corners)
      - 0
-     - 0 router, 0 antenna nets
+     - 0 router, 0 sign-off
      - not measured

@@ -52,11 +52,23 @@ than 0.03 ns once rerouted and 2 more than 0.05 ns, the largest
 +0.007 ns. No endpoint ends below the target of 0.13 ns, and
 ``scripts/eco_view.sh`` on the run's build passes.
 
+Sign-off
+--------
+
+Sign-off ran from 08:44 to 09:32 and ended ``SIGNOFF PASS tlp: 28 passed;
+not applicable: lock, frozen, rebuilt, levels, faults, record``. Setup at
+ss is +0.187 ns in ``func`` (``ahb_hrdata[22]``, as the ECO's extraction
+read it) and +4.390 ns in ``shift``, at tt +2.903 ns and at ff +3.785 ns.
+Hold is +0.320, +0.207 and +0.100 ns at ss, tt and ff in ``func``, and
++0.389, +0.207 and +0.100 ns in ``shift``. Power at tt is 159.22 mW, and
+the bench figures are those of r17.
+
 Not run
 -------
 
-Sign-off started at 08:44 and had not ended when the session closed, so
-this run has no sign-off verdict and no own-check results, and it is not a
-release. Its build folder holds every stage through finish with its
-stamps, so ``make signoff`` in the same clone runs only sign-off and the
-own checks.
+The session closed while the own checks that follow sign-off were
+running, so this run has no own-check results, its recorded figures were
+not copied to runs/signoff.csv, no release run compared the locked limits,
+and it is not a release. Its build folder holds every stage through finish
+with its stamps, so ``make signoff`` in the same clone runs only sign-off
+and the own checks again.

@@ -120,8 +120,10 @@ Open, and weaknesses that we know of:
   run of the changed ECO"), repeated the trial: one ECO round, +0.187 ns at
   ss extracted (`ahb_hrdata[22]`), 8 of 75 endpoints losing more than
   0.03 ns against the view, the largest 0.093 ns, none below the target,
-  and the ECO's check passing. Its sign-off had not ended when the session
-  closed, so there is no release from the changed ECO yet.
+  and the ECO's check passing. Its sign-off ended SIGNOFF PASS at `tlp`
+  (28 checks) with setup at ss +0.187 ns in `func` and +4.390 ns in
+  `shift`. Its own checks and a release run were not run to the end, so
+  there is no release from the changed ECO yet.
 - The stage can repair its own extraction in further rounds, but a second
   round on the trial's result, made to aim higher, lost 0.037 ns once
   rerouted, so it runs one round. A miss of the target after that round is
