@@ -41,6 +41,11 @@ foreach {from to} {clk_lrx clk_core clk_core clk_lrx clk_ltx clk_core clk_core c
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 
+# The down FIFO's write pointer into its synchronizer, on the latency path, as in
+# crossings.sdc. Scan replacement drops this bound, so flow/scan_replace.tcl sets
+# it again on the new flops.
+set_max_delay 5.0 -ignore_clock_latency -to [get_pins u_dn_fifo/u_sync_wptr/stage1*/D]
+
 # Scan paths out of lockup latches, bounded as in the functional mode. The
 # latches exist once the chains are stitched after global placement. Under
 # clk_scan the shift paths keep their hold checks, so the flow repairs them.

@@ -314,6 +314,7 @@ module tlp #(
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
     .rd_clear (core_self_clear | core_sees_lrx_rst),
+    .rd_keep  (1'b0),
     .rd_valid (upf_rd_valid),
     .rd_data  (upf_rd_data),
     .rd_ready (upf_rd_ready),
@@ -579,6 +580,7 @@ module tlp #(
   wire        dnf_rd_valid;
   wire [71:0] dnf_rd_data;
   wire        dnf_rd_ready;
+  wire        dnf_rd_keep;
 
   tlp_efifo #(
     .DEPTH (LOOP_FIFO_DEPTH),
@@ -593,6 +595,7 @@ module tlp #(
     .rd_clk   (ltx_clk),
     .rd_rst_n (ltx_rst_n),
     .rd_clear (ltx_self_clear | ltx_sees_core_rst),
+    .rd_keep  (dnf_rd_keep),
     .rd_valid (dnf_rd_valid),
     .rd_data  (dnf_rd_data),
     .rd_ready (dnf_rd_ready),
@@ -686,6 +689,7 @@ module tlp #(
     .dnf_rd_valid       (dnf_rd_valid),
     .dnf_rd_data        (dnf_rd_data),
     .dnf_rd_ready       (dnf_rd_ready),
+    .dnf_rd_keep        (dnf_rd_keep),
     .ltx_valid          (ltx_valid),
     .ltx_data           (ltx_data),
     .ltx_ctl            (ltx_ctl),

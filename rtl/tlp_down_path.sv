@@ -70,6 +70,7 @@ module tlp_down_path (
   input  wire         dnf_rd_valid,
   input  wire  [71:0] dnf_rd_data,
   output logic        dnf_rd_ready,
+  output logic        dnf_rd_keep,
   output logic        ltx_valid,
   output logic [63:0] ltx_data,
   output logic [7:0]  ltx_ctl,
@@ -809,7 +810,10 @@ module tlp_down_path (
   logic [4:0] close_kept_q;
   logic       close_owed_q;
   logic       ltx_open_q;
-  logic       eofa_hold_q;
+  logic       cut_q;
+  logic       ltx_cut;
+  logic       word_kept;
+  logic       word_shown;
   logic       eofa_out;
   logic       ltx_take;
   logic       fifo_sof;
@@ -835,12 +839,22 @@ module tlp_down_path (
     end
   end
 
-  assign close_event   = close_seen_q & ~ltx_sees_core_rst;
-  assign eofa_out      = ltx_open_q & (ltx_sees_core_rst | eofa_hold_q);
-  assign fifo_sof      = dnf_rd_data[71];
-  assign fifo_closed   = dnf_rd_data[69] | (close_kept_q != 5'd0);
-  assign ltx_valid     = eofa_out | (dnf_rd_valid & ~ltx_sees_core_rst);
-  assign dnf_rd_ready  = ltx_ready & ~eofa_out & ~ltx_sees_core_rst;
+  assign close_event = close_seen_q & ~ltx_sees_core_rst;
+  assign fifo_sof    = dnf_rd_data[71];
+  assign fifo_closed = dnf_rd_data[69] | (close_kept_q != 5'd0);
+
+  // Core reset against the ltx side. A word of the open frame that is on
+  // offer stays until it is taken, a sof that has not moved is withdrawn, and
+  // the frame, if still open, then ends with the EOFa word. The withdrawn sof
+  // leaves the FIFO register one cycle before the EOFa word is offered, so
+  // ltx_valid falls in between.
+  assign ltx_cut     = ltx_open_q & (ltx_sees_core_rst | cut_q);
+  assign word_kept   = ltx_open_q & dnf_rd_valid & ~fifo_sof;
+  assign dnf_rd_keep = word_kept;
+  assign word_shown  = dnf_rd_valid & (word_kept | ~ltx_sees_core_rst);
+  assign eofa_out    = ltx_cut & ~word_kept & ~(dnf_rd_valid & ltx_sees_core_rst);
+  assign ltx_valid   = eofa_out | word_shown;
+  assign dnf_rd_ready  = ltx_ready & ~eofa_out & (word_kept | ~ltx_sees_core_rst);
   assign ltx_take      = ltx_valid & ltx_ready;
   assign take_open_sof = ~eofa_out & ltx_take & fifo_sof & ~dnf_rd_data[69];
 
@@ -850,7 +864,7 @@ module tlp_down_path (
       ltx_ctl  = {3'b011, 1'b0, EOF_A};
     end else begin
       ltx_data = dnf_rd_data[63:0];
-      ltx_ctl  = dnf_rd_valid ? {dnf_rd_data[71:70], fifo_sof ? fifo_closed : dnf_rd_data[69], dnf_rd_data[68:64]} : 8'h00;
+      ltx_ctl  = word_shown ? {dnf_rd_data[71:70], fifo_sof ? fifo_closed : dnf_rd_data[69], dnf_rd_data[68:64]} : 8'h00;
     end
   end
 
@@ -863,7 +877,7 @@ module tlp_down_path (
       close_kept_q <= '0;
       close_owed_q <= 1'b0;
       ltx_open_q   <= 1'b0;
-      eofa_hold_q  <= 1'b0;
+      cut_q        <= 1'b0;
     end else begin
       if (ltx_sees_core_rst) begin
         close_kept_q <= '0;
@@ -884,7 +898,7 @@ module tlp_down_path (
       if (ltx_take) begin
         ltx_open_q <= ~eofa_out & (ltx_ctl[7] | ltx_open_q) & ~ltx_ctl[6];
       end
-      eofa_hold_q <= eofa_out & ~ltx_ready;
+      cut_q <= ltx_cut & ~(ltx_take & ltx_ctl[6]);
     end
   end
 

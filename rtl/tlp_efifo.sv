@@ -16,6 +16,7 @@ module tlp_efifo #(
   input  wire             rd_clk,
   input  wire             rd_rst_n,
   input  wire             rd_clear,
+  input  wire             rd_keep,
   output wire             rd_valid,
   output wire [WIDTH-1:0] rd_data,
   input  wire             rd_ready,
@@ -193,11 +194,12 @@ module tlp_efifo #(
   assign rd_empty = (rd_count == wr_seen);
   assign rd_load = rd_live & ~rd_clear & ~rd_empty & (~out_valid | rd_ready);
 
-  // Output register
+  // Output register. A word that the reader keeps on offer stays through a
+  // clear until it is taken, as a port word must not change while offered.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       out_valid <= 1'b0;
-    end else if (rd_clear) begin
+    end else if (rd_clear && !rd_keep) begin
       out_valid <= 1'b0;
     end else if (rd_load) begin
       out_valid <= 1'b1;

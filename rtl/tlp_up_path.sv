@@ -202,6 +202,8 @@ module tlp_up_path (
   logic backed_q;
   logic forward_open_q;
   logic frame_start;
+  logic credit_last_q;
+  logic balance_seen;
   logic frame_accept;
   logic frame_refund;
   logic frame_no_credit;
@@ -212,10 +214,15 @@ module tlp_up_path (
   logic drop_toggle_q;
   logic no_credit_toggle_q;
 
+  // A sof reaches frame_start a cycle after the loop logic drove it, and the
+  // loop logic sees a credit pulse only at the end of its cycle. A sof that
+  // meets the pulse, or follows it by one cycle, was sent without that credit
+  // and is judged as if the balance were still empty.
   assign frame_start         = lrx_valid_q & lrx_ctl_q[7];
-  assign frame_accept        = frame_start & balance_q & backed_q & core_up_lrx & upf_wr_ready;
-  assign frame_refund        = frame_start & balance_q & ~frame_accept;
-  assign frame_no_credit     = frame_start & ~balance_q;
+  assign balance_seen        = balance_q & ~lrx_credit & ~credit_last_q;
+  assign frame_accept        = frame_start & balance_seen & backed_q & core_up_lrx & upf_wr_ready;
+  assign frame_refund        = frame_start & balance_seen & ~frame_accept;
+  assign frame_no_credit     = frame_start & ~balance_seen;
   assign cut_close           = frame_start & ~frame_accept & forward_open_q & upf_wr_ready;
   assign balance_after_start = balance_q & ~frame_accept;
   assign backed_after_start  = backed_q & ~frame_accept;
@@ -227,10 +234,12 @@ module tlp_up_path (
       backed_q       <= 1'b0;
       forward_open_q <= 1'b0;
       lrx_credit     <= 1'b0;
+      credit_last_q  <= 1'b0;
     end else begin
       balance_q  <= balance_after_start | grant_take;
       backed_q   <= (backed_after_start | grant_take) & ~lrx_sees_core_rst;
       lrx_credit <= credit_pulse;
+      credit_last_q <= lrx_credit;
       if (frame_start) begin
         forward_open_q <= frame_accept & ~lrx_ctl_q[6];
       end else if (lrx_valid_q & (lrx_ctl_q[6] | ~upf_wr_ready)) begin

@@ -109,6 +109,7 @@ module dn_header_reset_top (
     .dnf_rd_valid       (dnf_rd_valid),
     .dnf_rd_data        (dnf_rd_data),
     .dnf_rd_ready       (),
+    .dnf_rd_keep        (),
     .ltx_valid          (),
     .ltx_data           (),
     .ltx_ctl            (),

@@ -151,6 +151,7 @@ module dn_late_close_top (
     .dnf_rd_valid       (dnf_rd_valid),
     .dnf_rd_data        (dnf_rd_data),
     .dnf_rd_ready       (),
+    .dnf_rd_keep        (),
     .ltx_valid          (),
     .ltx_data           (),
     .ltx_ctl            (),

@@ -8,6 +8,7 @@ module efifo_gray_top #(
   input logic wr_clear,
   input logic wr_valid,
   input logic rd_clear,
+  input logic rd_keep,
   input logic rd_ready
 );
 
@@ -40,6 +41,7 @@ module efifo_gray_top #(
     .rd_clk   (clk),
     .rd_rst_n (1'b1),
     .rd_clear (rd_clear),
+    .rd_keep  (rd_keep),
     .rd_valid (),
     .rd_data  (),
     .rd_ready (rd_ready),
