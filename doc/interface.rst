@@ -127,7 +127,9 @@ Receive side of the loop
 ``lrx`` has no word-level backpressure. The loop logic sends a frame only
 against a credit, and sends its words in consecutive ``clk_lrx`` cycles.
 Each ``lrx_credit`` pulse grants one frame of up to 268 words. The loop
-logic holds at most one credit at a time.
+logic holds at most one credit at a time. A pulse counts from the cycle after
+it, so a sof that the loop logic drives in the cycle of the pulse, or
+earlier, is judged without that credit.
 
 * While ``rst_lrx_n`` is asserted, ``lrx_credit`` is low, and the loop
   logic must forget every credit that it holds.
@@ -145,10 +147,11 @@ sof word and may open that AL_PA at once, but raises ``ltx_ready`` only
 once ``closed`` is set. From then on ``ltx_valid`` stays high up to and
 including the eof word.
 
-At ``rst_core_n`` alone, the ``ltx`` side ends an open frame with one word
-that has eof set, EOFa and zero data, and withdraws a waiting sof word that
-has not moved (``ltx_valid`` falls). At ``rst_ltx_n`` the port is cleared and
-an open frame is cut without eof.
+At ``rst_core_n`` alone, a word of an open frame that is on offer at
+``ltx`` stays unchanged until it is taken, and a waiting sof word that has
+not moved is withdrawn (``ltx_valid`` falls for at least one cycle). An
+open frame is then ended with one word that has eof set, EOFa and zero data.
+At ``rst_ltx_n`` the port is cleared and an open frame is cut without eof.
 
 AHB-Lite slave
 ==============

@@ -893,10 +893,12 @@ The up direction keeps 1.5 cycles and the down direction 0.5. The step
 counts take the pointer's route (clock-to-output and wire to the first
 synchronizer flop) as negligible. In the worst phase each nanosecond of that
 route adds a nanosecond of latency, so the down margin holds only while the
-down FIFO's write pointer reaches its synchronizer in under 6.25 ns. We keep
-the pointer register and the synchronizer together in the south-west, where
-the route is about 1 ns. A bypass around an empty staging buffer would save
-3 cycles in either direction and is held in reserve.
+down FIFO's write pointer reaches its synchronizer in under about 5.5 ns.
+The constraints bound that route at 5.0 ns (the specification, Crossings),
+from the floorplan on: scan replacement drops the bound with the flops that
+it replaces, so flow/scan_replace.tcl sets it again, and placement and
+repair then keep the route short. A bypass around an empty staging buffer
+would save 3 cycles in either direction and is held in reserve.
 
 Timing budgets
 --------------

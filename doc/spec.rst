@@ -519,7 +519,12 @@ release their reservation at once.
 The grant crosses to ``clk_lrx`` as a toggle. The loop side keeps the credit
 balance (credits granted less frames started) and pulses ``lrx_credit`` for
 one ``clk_lrx`` cycle for each grant. A frame that starts with a zero balance
-is dropped whole and counted (``LRX_NO_CREDIT``).
+is dropped whole and counted (``LRX_NO_CREDIT``). The loop logic sees a pulse
+only at the end of its cycle, and its sof reaches the frame filter a cycle
+later through the ``lrx`` register. A sof that the filter sees while
+``lrx_credit`` is high, or in the cycle after, was therefore sent without
+that pulse's credit, and is judged against a zero balance. The pulse stays
+a credit for the next frame.
 
 While the core is in reset, clearing its tables or disabled, the loop side
 drops every frame that starts, counts it (``LRX_DROP``) and returns its
@@ -555,8 +560,12 @@ set. From then on ``ltx_valid`` stays high until the eof has been taken.
 The core sends a ``closed`` event to ``clk_ltx`` as a toggle for each frame
 whose sof left staging while the frame was still open. The ``ltx`` side
 counts the events that arrive ahead of their sof words, because several
-short frames can wait in the down FIFO. At a ``rst_core_n`` the EOFa word
-that ends an open ``ltx`` frame has zero data and ``half`` set.
+short frames can wait in the down FIFO. At a ``rst_core_n`` a word of the
+open frame that waits at ``ltx`` stays in the FIFO's output register until
+it is taken, because the FIFO keeps an offered word through its clear. A
+waiting sof is withdrawn instead, and leaves the register a cycle before
+the EOFa word is offered. The EOFa word that then ends the open ``ltx``
+frame has zero data and ``half`` set.
 
 
 Units
@@ -679,9 +688,9 @@ other side has already blocked when the pointer change reaches it.
        manager and tracker clear all four tables (512 cycles) before the
        block accepts traffic; it also waits for ``ENABLE``.
      - The loop side drops whole frames and returns their credits, as in
-       `Up credits`_. The ``ltx`` side ends an open frame with an EOFa word
-       and withdraws a waiting sof word that has not been taken. Both FIFOs
-       are emptied.
+       `Up credits`_. The ``ltx`` side lets an offered word of an open frame
+       be taken, withdraws a waiting sof word that has not been taken, and
+       then ends the open frame with an EOFa word. Both FIFOs are emptied.
    * - ``rst_lrx_n``
      - The ``lrx`` register, the frame filter and the credit balance are
        cleared and ``lrx_credit`` stays low. The loop logic forgets its
@@ -761,9 +770,15 @@ Crossings
      - not read there
 
 Each pointer crossing is bounded by ``set_max_delay -ignore_clock_latency``
-of one ``clk_core`` period (12.5 ns) with ``set_false_path -hold``, which
-keeps the latency table's worst case. The same bound applies to every other
-crossing.
+of one ``clk_core`` period (12.5 ns) with ``set_false_path -hold``, and so
+is every other crossing, except the down FIFO's write pointer. That pointer
+is on the down latency path, where each nanosecond of its route adds a
+nanosecond of latency in the worst phase. The latency table leaves the down
+direction half a core cycle (6.25 ns), of which three loop cycles counted as
+1.5 core cycles each take 0.21 ns (3 x 18.821 ns against 56.25 ns) and the
+loop clocks' setup uncertainty 0.5 ns. The pointer's route into its
+synchronizer is therefore bounded at 5.0 ns, in the sign-off and the flow
+constraints alike.
 
 
 Scan
