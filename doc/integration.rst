@@ -244,7 +244,10 @@ and clocks ``clk_scan`` at 25 MHz. Capture runs in the functional mode, with
 ``scan_en`` low and the functional clocks. Every chain begins and ends on a
 ``clk_core`` flop, so the scan ports are timed against that tree as driven
 by ``clk_scan``. ``scan_in`` must stay stable for 0.4 ns after the clock
-edge, and ``scan_out`` holds its value for 0.4 ns after it.
+edge, and ``scan_out`` holds its value for 0.4 ns after it. The chip must
+keep the three resets high for the whole shift, and the patterns must load
+the reset synchronizers for capture as the interface specification, section
+Scan, requires.
 
 .. list-table::
    :header-rows: 1

@@ -117,6 +117,11 @@ receiver discards a frame that is interrupted by a sof.
 being cleared, while ``ENABLE`` is clear, and while the down pipeline is
 full. ``xbo_valid`` is low while ``rst_core_n`` is asserted.
 
+When ``ENABLE`` is cleared, an up frame that started on ``lrx`` before the
+change reaches the loop side is still forwarded, and a down frame that
+``xbi`` has partly taken waits and resumes whole once ``ENABLE`` is set
+again.
+
 ``xbo_ctl`` and ``ltx_ctl`` are zero in every cycle in which their port
 offers no word, so neither is ever unknown after reset. The data buses carry
 no such guarantee.
@@ -135,7 +140,9 @@ earlier, is judged without that credit.
   logic must forget every credit that it holds.
 * While the core is in reset, clearing tables or disabled, every frame that
   starts on ``lrx`` is dropped and its credit is returned with a new pulse.
-* A frame that starts when the block has granted no credit is dropped.
+* A frame that starts when the block has granted no credit is dropped. It
+  gets no pulse, also while the core is not up, and is counted as
+  ``LRX_NO_CREDIT`` except while ``rst_core_n`` holds the counters at zero.
 
 Transmit side of the loop
 =========================
@@ -255,6 +262,9 @@ Address map
      -
      - exchange tracker entries (format in the specification)
 
+Bits outside the named fields of a register read as zero, and writes to
+them are ignored.
+
 Counters
 --------
 
@@ -293,7 +303,7 @@ Counters
      - down frames sent with an invalid EOF
    * - 0x0064
      - ``LRX_DROP``
-     - loop frames dropped while the core was not up
+     - loop frames that held a credit, dropped while the core was not up
    * - 0x0068
      - ``LRX_NO_CREDIT``
      - loop frames that started with no credit
@@ -342,7 +352,9 @@ Where requests meet
        keeps its proxy assigned (``PROXY_ASSIGNED``) at least to the end of
        the following pass, in which the walk sees the entry. This holds even
        when the frame was decided in the pass before, as for an up frame cut
-       after word 2, whose tracker event waits for the next sof.
+       after word 2, whose tracker event waits for the next sof. When the
+       event comes later than that, the proxy can be released first, and
+       the late event still writes its entry, which ages out.
    * - both directions on one tracker entry
      - Events are taken in order of arrival, the down event first in a tie.
        Each is a whole read-modify-write.
@@ -381,3 +393,8 @@ In the shift mode ``scan_en`` is high, ``clk_scan`` drives every flop
 through the three functional clock trees, and eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``. SRAM chip selects are held inactive and
 every synchronized reset is held inactive while ``scan_en`` is high.
+
+The flops of the three reset synchronizers are on the chains, and the reset
+ports clear them asynchronously. ``rst_core_n``, ``rst_lrx_n`` and
+``rst_ltx_n`` must therefore be high for the whole shift, and for capture
+both flops of each reset synchronizer must be loaded with 1.

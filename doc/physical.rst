@@ -757,8 +757,9 @@ Staging and credits
      - 16 per buffer
 
 So back-to-back maximum frames stream at full rate as long as the crossbar
-takes words. When it stalls, the up buffer holds one maximum frame and the
-next grant waits until 24 words have left.
+takes words. When it stalls, the up buffer holds one maximum frame, short
+of the requirement of about two, and the next grant waits until 24
+words have left.
 
 Elastic FIFO depth
 ------------------

@@ -50,7 +50,8 @@ header, payload and CRC. A frame is 4 to 268 words (28 to 2140 bytes).
      - half
      - on the eof word, only ``data[63:32]`` is valid. On a sof word at
        ``ltx`` it is the ``closed`` flag (see `Transmit side of the loop`_).
-       Zero elsewhere.
+       On a one-word frame at ``ltx``, bit 5 is ``closed``, so its ``half``
+       is not shown. Zero elsewhere.
    * - 4
      - error
      - the sender saw a code violation in this frame (inputs only; the
@@ -184,7 +185,8 @@ direction, the up FIFO's read side for the up direction).
 * The 268th word of a frame that carries no eof is sent as the frame's last
   word, with eof set and EOFa. The words after it are discarded up to the
   next sof.
-* The 268th word of a truncated frame carries no CRC, and every EOF code
+* The 268th word of a truncated frame arrives without a CRC and leaves as a
+  full eof word, with the regenerated CRC in ``data[31:0]``. Every EOF code
   outside 0x1 to 0x6 is reserved.
 * A frame cut on ``lrx`` keeps its 268-word reservation until a sof
   arrives, so after cutting a frame the loop logic must send the next sof
@@ -198,7 +200,8 @@ direction, the up FIFO's read side for the up direction).
   ``data[63:32]`` holds the CRC regenerated over the cut frame and
   ``data[31:0]`` is zero. The words that a staging buffer appends (a cutting
   frame dropped at the decision, ``rst_lrx_n``) and the word that the
-  ``ltx`` side appends at ``rst_core_n`` carry zero data.
+  ``ltx`` side appends at ``rst_core_n`` carry zero data and have ``half``
+  set.
 * A one-word frame keeps its SOF code and gets a regenerated CRC. It has no
   EOF code to update and is not counted as a CRC error.
 
@@ -333,7 +336,9 @@ device that happen to use the same OX_ID from opposite sides do not collide.
      - age in passes
 
 Every forwarded frame gives the tracker one event once its word 3 or eof has
-been parsed. The event carries the proxy, the loop AL_PA, OX_ID, the
+been parsed. A frame shorter than four words takes F_CTL and OX_ID from
+words 1 and 2 by position, as zero where it has no such word, and has no
+ELS command code. The event carries the proxy, the loop AL_PA, OX_ID, the
 originator and a kind:
 
 .. list-table:: Tracker events
@@ -515,6 +520,11 @@ is released.
 A credit can thus be granted about 30 words into a streaming maximum-size
 frame, and at most one credit is outstanding. Frames dropped at the decision
 release their reservation at once.
+
+While the crossbar stalls, the up buffer holds one maximum frame (268
+words), which is short of the requirement of about two maximum frames each
+way. A second one would need 536 words, and with the first one stored only
+244 are unreserved, so its credit is never granted.
 
 The grant crosses to ``clk_lrx`` as a toggle. The loop side keeps the credit
 balance (credits granted less frames started) and pulses ``lrx_credit`` for

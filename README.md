@@ -79,6 +79,8 @@ iteration in two ways, and their layouts differ in detail.
 | control outputs after reset | never unknown | 30 of 30 known | r17, own check |
 | FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `make formal` in CI on `1b6d12e` |
 | protocol models | no counterexample | both pass after seven fixes | `make model` on the models of `f61ee5e` |
+| up staging while the crossbar stalls | about two maximum frames | **not met**: one maximum frame (268 words). A credit is granted only when 268 of the up buffer's 512 words are unreserved, so with the crossbar stalled a second maximum frame, which would need 536 words, never gets a credit. | r17, sign-off bench, credits run |
+| size | about 37,000 instances (estimate); the specification's limit 74,000 cells | 65,376 cells, within the limit but well over the estimate, mostly in the proxy manager's per-proxy state and the four CRC units | r17, sign-off (synthesized count) |
 
 ## What is closed and what is open
 
@@ -97,6 +99,10 @@ the clock tree is padded on an estimate fitted to r13's extracted spine
 
 Open, and weaknesses that we know of:
 
+- The up staging buffer holds one maximum frame (268 words) while the
+  crossbar stalls, not the about two that the requirements ask for, because
+  a credit needs 268 unreserved words of the 512 and a second maximum frame
+  would need 536 (the specification, section Up credits).
 - Release 1.1's setup margin at ss, +0.124 ns (r17, sign-off, `func`, at
   `ahb_hrdata[21]`), came from an ECO view that was wrong both ways. A
   replay of r17's repair (run record "r17: the ECO's view by endpoint")
