@@ -42,8 +42,9 @@ module tlp_tb_loop
 
   function automatic void start_item(tb_lrx_item item);
     int fate = 0;
+    item.start_cycle = lrx_cycle;
     if (item.ctl.size() > 0 && item.ctl[0][CTL_SOF]) begin
-      if (item.needs_credit) begin
+      if (item.needs_credit || (item.forced && lrx_credits > 0)) begin
         lrx_credits--;
       end else begin
         fate = 1;
@@ -71,8 +72,10 @@ module tlp_tb_loop
       if (last_was_sof) begin
         lrx_sof_time = $realtime;
       end
+      lrx_cycle++;
       if (lrx_credit) begin
         note($sformatf("lrx: credit at word %0d", lrx_is_sending ? word_index : -1));
+        lrx_credit_cycles.push_back(lrx_cycle - 1);
         lrx_credits++;
         lrx_credits_received++;
         if (lrx_is_sending && lrx_sending.credit_word < 0) begin
@@ -184,9 +187,11 @@ module tlp_tb_loop
       delay_armed = 1'b0;
       closed_seen = 1'b0;
       ltx_valid_level = 1'b0;
+      ltx_ctl_level = 8'h00;
       ltx_ready <= 1'b0;
     end else begin
       ltx_valid_level = ltx_valid;
+      ltx_ctl_level = ltx_ctl;
       if (!rst_core_n) begin
         core_cleanup = 8;
       end else if (core_cleanup > 0) begin
@@ -248,6 +253,10 @@ module tlp_tb_loop
           end
         end
       endcase
+
+      if (ltx_stop_at >= 0 && ltx_words >= ltx_stop_at) begin
+        ltx_ready <= 1'b0;
+      end
     end
   end
 
@@ -259,9 +268,17 @@ module tlp_tb_loop
   let ltx_held = ltx_valid && !ltx_ready;
   let in_cleanup = core_cleanup > 0 || !rst_core_n;
 
+  // A held word may leave only by moving. The one exception is a sof word
+  // that has not moved, which rst_core_n withdraws.
   property p_ltx_held;
     @(posedge clk_ltx) disable iff (!rst_ltx_n || !checks_on)
-      ltx_held && !in_cleanup |=> in_cleanup || (ltx_valid && $stable(ltx_data) && $stable(ltx_ctl[7:6]) && $stable(ltx_ctl[4:0]));
+      ltx_held |=> (ltx_valid && $stable(ltx_data) && $stable(ltx_ctl[7:6]) && $stable(ltx_ctl[4:0])) ||
+                   (in_cleanup && !ltx_valid && $past(ltx_ctl[CTL_SOF]));
+  endproperty
+
+  property p_ltx_ctl_idle;
+    @(posedge clk_ltx) disable iff (!checks_on)
+      !ltx_valid |-> ltx_ctl == 8'h00;
   endproperty
 
   property p_closed_only_rises;
@@ -307,7 +324,10 @@ module tlp_tb_loop
   endproperty
 
   a_ltx_held: assert property (p_ltx_held)
-    else fail("ltx: waiting word changed or was withdrawn before it moved");
+    else fail($sformatf("ltx: held word changed or was withdrawn before it moved, now %0s ctl %02h",
+                        $sampled(ltx_valid) ? "valid" : "not valid", $sampled(ltx_ctl)));
+  a_ltx_ctl_idle: assert property (p_ltx_ctl_idle)
+    else fail($sformatf("ltx: ltx_ctl %02h with ltx_valid low", $sampled(ltx_ctl)));
   a_ltx_closed: assert property (p_closed_only_rises)
     else fail("ltx: closed fell on a waiting sof word");
   a_ltx_contiguous: assert property (p_ltx_contiguous)

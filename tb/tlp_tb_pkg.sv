@@ -415,6 +415,8 @@ package tlp_tb_pkg;
     bit [63:0] data[$];
     bit [7:0] ctl[$];
     bit needs_credit;
+    // sent right after a cut frame, against a credit only if the loop holds one
+    bit forced;
     bit optional;
     int fate_override;
     int gap_after;
@@ -423,6 +425,7 @@ package tlp_tb_pkg;
     string label;
     int sent_words;
     int credit_word;
+    int start_cycle;
     bit done;
     bit aborted;
     realtime end_time;
@@ -519,11 +522,15 @@ package tlp_tb_pkg;
   bit lrx_is_sending = 0;
   int lrx_credits = 0;
   int unsigned lrx_credits_received = 0;
+  int lrx_cycle = 0;
+  int lrx_credit_cycles[$];
   int unsigned lrx_frames = 0;
   int unsigned lrx_words = 0;
   bit lrx_hold = 0;
   int lrx_gap_max = 0;
   int ltx_mode = 0;
+  // ltx_ready stays low once ltx_words reaches this count
+  int ltx_stop_at = -1;
   int ltx_delay_max = 3;
   int unsigned ltx_words = 0;
   longint ltx_bytes = 0;
@@ -533,6 +540,7 @@ package tlp_tb_pkg;
   bit ltx_frame_open = 0;
   tb_frame ltx_current;
   bit ltx_valid_level = 0;
+  bit [7:0] ltx_ctl_level = 0;
 
   // AHB master
   tb_ahb_transfer ahb_pending[$];

@@ -1059,6 +1059,140 @@ package tlp_tb_runs_pkg;
       end
     endtask
 
+    // rst_core_n alone with the ltx side in a given state, and the
+    // bring-up after it
+    static task core_reset_start(output realtime reset_time);
+      all_optional(model.sb_up);
+      all_optional(model.sb_dn);
+      flush_down_input();
+      flush_up_input();
+      reset_time = $realtime;
+      assert_reset(0);
+      xbi_must_wait = 1'b1;
+    endtask
+
+    static task core_reset_release(realtime reset_time);
+      if ($realtime < reset_time + reset_length) begin
+        #(reset_time + reset_length - $realtime);
+      end
+      release_reset(0);
+    endtask
+
+    static task core_reset_finish(realtime reset_time, string where);
+      if (!drive_rst_core_n) begin
+        core_reset_release(reset_time);
+      end
+      core_recover();
+      widen_for_reset(2);
+      settle(100);
+      resync_counters(where, 8);
+    endtask
+
+    static task wait_ltx_frame_end(string where);
+      for (int i = 0; i < 40 && ltx_frame_open; i++) begin
+        @(ltx_edge);
+      end
+      check(!ltx_frame_open, $sformatf("%s: the frame open on ltx did not end", where));
+    endtask
+
+    // The loop holds ltx_ready low with a word of a closed frame on offer
+    // when rst_core_n comes, and keeps it low for a while, past the end of
+    // the reset if asked. That word must stay until it is taken, and the EOFa
+    // word follows it.
+    static task core_reset_held_word(int taken, int delay, bit past_release);
+      int held = 1 + taken;
+      string where = $sformatf("rst_core_n with word %0d held on ltx", held);
+      tb_frame sent;
+      tb_frame seen;
+      realtime reset_time;
+      wait_quiet();
+      ltx_stop_at = ltx_words + held;
+      send_down(sized_down(0, 30));
+      sent = model.sb_dn.expected[model.sb_dn.expected.size() - 1];
+      while (ltx_words < ltx_stop_at) begin
+        @(ltx_edge);
+      end
+      ltx_cycles(delay);
+      #(ltx_period / 4.0);
+      check(ltx_valid_level && !ltx_ctl_level[CTL_SOF], $sformatf("%s: no word on offer", where));
+      core_reset_start(reset_time);
+      ltx_cycles(6);
+      if (past_release) begin
+        core_reset_release(reset_time);
+        ltx_cycles(6);
+      end
+      ltx_stop_at = -1;
+      wait_ltx_frame_end(where);
+      seen = ltx_current;
+      core_reset_finish(reset_time, where);
+      check(seen.size() == held + 2 && seen.data[held] == sent.data[held] && seen.ctl[held] == sent.ctl[held] &&
+            model.sb_dn.abort_word(seen, seen.size() - 1),
+            $sformatf("%s: the frame left as %0d words ending %016h ctl %02h, expected the held word %016h and then EOFa",
+                      where, seen.size(), seen.data[seen.size() - 1], seen.ctl[seen.size() - 1], sent.data[held]));
+    endtask
+
+    // A down frame cut by the sof of the next, whose middle is held back on
+    // xbi. The loop takes every word of the cut frame, and the cutting sof
+    // waits without closed. At rst_core_n that sof is withdrawn (ltx_valid
+    // falls) and the EOFa word that ends the cut frame follows.
+    static task core_reset_after_cut(int length);
+      string where = $sformatf("rst_core_n after a frame cut after %0d words", length);
+      tb_frame cut_frame = sized_down(0, 30);
+      tb_frame seen;
+      realtime reset_time;
+      bit fell = 1'b0;
+      wait_quiet();
+      cut_frame.data = cut_frame.data[0:length - 1];
+      cut_frame.ctl = cut_frame.ctl[0:length - 1];
+      ltx_stop_at = ltx_words + length;
+      send_down(cut_frame);
+      send_down(sized_down(1, 30), 19, 100000);
+      for (int i = 0; i < 400 && !(ltx_words >= ltx_stop_at && ltx_valid_level && ltx_ctl_level[CTL_SOF]); i++) begin
+        @(ltx_edge);
+        #(ltx_period / 4.0);
+      end
+      check(ltx_words == ltx_stop_at && ltx_valid_level && ltx_ctl_level[CTL_SOF] && !ltx_ctl_level[CTL_HALF],
+            $sformatf("%s: no sof waiting without closed", where));
+      core_reset_start(reset_time);
+      for (int i = 0; i < 6; i++) begin
+        @(ltx_edge);
+        #(ltx_period / 4.0);
+        fell |= !ltx_valid_level;
+      end
+      ltx_stop_at = -1;
+      wait_ltx_frame_end(where);
+      seen = ltx_current;
+      core_reset_finish(reset_time, where);
+      check(fell, $sformatf("%s: the waiting sof was not withdrawn, ltx_valid stayed high", where));
+      check(seen.size() == length + 1 && model.sb_dn.abort_word(seen, length),
+            $sformatf("%s: the cut frame left as %0d words ending ctl %02h, expected %0d words and then EOFa",
+                      where, seen.size(), seen.ctl[seen.size() - 1], length));
+    endtask
+
+    // A sof waiting without closed, with no frame open on ltx, when
+    // rst_core_n comes. It is withdrawn, and ltx_ctl is zero from that cycle.
+    static task core_reset_waiting_sof();
+      string where = "rst_core_n with a sof waiting alone";
+      realtime reset_time;
+      int words_before;
+      wait_quiet();
+      words_before = ltx_words;
+      send_down(sized_down(1, 30), 9, 100000);
+      for (int i = 0; i < 400 && !(ltx_valid_level && ltx_ctl_level[CTL_SOF]); i++) begin
+        @(ltx_edge);
+        #(ltx_period / 4.0);
+      end
+      check(ltx_valid_level && ltx_ctl_level[CTL_SOF] && !ltx_ctl_level[CTL_HALF], $sformatf("%s: no sof waiting without closed", where));
+      core_reset_start(reset_time);
+      for (int i = 0; i < 8; i++) begin
+        @(ltx_edge);
+        #(ltx_period / 4.0);
+        check(ltx_valid_level || ltx_ctl_level == 8'h00, $sformatf("%s: ltx_ctl %02h with ltx_valid low", where, ltx_ctl_level));
+      end
+      check(!ltx_valid_level && ltx_words == words_before, $sformatf("%s: the sof was not withdrawn", where));
+      core_reset_finish(reset_time, where);
+    endtask
+
     // S3: rst_core_n alone while the loop holds a credit, then two
     // maximum-size frames against a stalled crossbar
     static task reset_core_with_credit();
@@ -1259,6 +1393,12 @@ package tlp_tb_runs_pkg;
       ltx_reset_before_close();
       sweep_lrx_reset();
       sweep_core_reset();
+      for (int i = 0; i < 4; i++) begin
+        core_reset_held_word(1 + 11 * i / 3, 1 + i, i % 2);
+      end
+      core_reset_after_cut(4);
+      core_reset_after_cut(10);
+      core_reset_waiting_sof();
       traffic_check("after the sweeps", 2000.0);
 
       first_cycle_after_loop_resets();
@@ -1408,10 +1548,56 @@ package tlp_tb_runs_pkg;
       check_counters("frames without credit");
     endtask
 
+    // A frame cut about 36 words in, when the next credit's pulse is due, and
+    // the sof that the cut forces. A pulse in the cycle of that sof or the
+    // cycle after it came too late for it, so the sof is dropped and counted
+    // (LRX_NO_CREDIT) and the pulse stays a credit for the next frame. The
+    // cut length follows the pulse measured in the previous attempt, because
+    // the crossing moves it by a cycle.
+    static task pulse_near_forced_sof();
+      int length = 35;
+      bit reached[2] = '{1'b0, 1'b0};
+      for (int attempt = 0; attempt < 8 && !(reached[0] && reached[1]); attempt++) begin
+        tb_frame open_frame = pair_up(0, 80);
+        tb_lrx_item cut_item;
+        tb_lrx_item forced;
+        int first_pulse;
+        int offset;
+        wait_quiet();
+        wait_credit();
+        open_frame.data = open_frame.data[0:length - 1];
+        open_frame.ctl = open_frame.ctl[0:length - 1];
+        cut_item = up_item(open_frame, 1'b1, 1'b0, 0);
+        forced = up_item(pair_up(1, 10), 1'b0, 1'b0, 0);
+        forced.forced = 1'b1;
+        first_pulse = lrx_credit_cycles.size();
+        lrx_queue.push_back(cut_item);
+        lrx_queue.push_back(forced);
+        send_up(pair_up(2, 10), 1'b1, 1'b0, 0);
+        wait_quiet();
+        if (lrx_credit_cycles.size() <= first_pulse) begin
+          fail("no credit came while the cut frame streamed");
+          return;
+        end
+        offset = lrx_credit_cycles[first_pulse] - forced.start_cycle;
+        note($sformatf("frame cut after %0d words, credit pulse %0d cycles after the forced sof", length, offset));
+        if (offset == 0 || offset == 1) begin
+          reached[offset] = 1'b1;
+        end
+        length = lrx_credit_cycles[first_pulse] - cut_item.start_cycle - (reached[0] ? 1 : 0);
+        if (length < 8 || length > 40) begin
+          length = 35;
+        end
+      end
+      check(reached[0] && reached[1], "the credit pulse was not placed in the cycle of the forced sof and in the cycle after it");
+      check_counters("credit pulse next to a forced sof");
+    endtask
+
     // ENABLE clear: the loop side drops frames and returns their credits, and
     // xbi_ready stays low
     static task enable_clear();
       tb_lrx_item item;
+      tb_lrx_item forced;
       int credits_before;
       int words_before;
       bit [31:0] status;
@@ -1433,6 +1619,26 @@ package tlp_tb_runs_pkg;
       lrx_cycles(40);
       check(lrx_credits_received == credits_before + 1 && lrx_credits == 1,
             "ENABLE clear: the credit of a dropped loop frame was not returned");
+
+      // A dropped frame cut after its sof word, and the sof that the cut
+      // forces in the next cycle. The returned credit's pulse comes a cycle
+      // later, so the forced sof was sent without it and counts as
+      // LRX_NO_CREDIT with no pulse.
+      credits_before = lrx_credits_received;
+      item = up_item(pair_up(1, 12), 1'b1, 1'b0, 0);
+      item.data = item.data[0:0];
+      item.ctl = item.ctl[0:0];
+      item.fate_override = 2;
+      lrx_queue.push_back(item);
+      forced = up_item(pair_up(2, 12), 1'b0, 1'b0, 0);
+      forced.forced = 1'b1;
+      lrx_queue.push_back(forced);
+      wait_item_done(forced);
+      lrx_cycles(40);
+      check(forced.start_cycle == item.start_cycle + 1, "ENABLE clear: the forced sof did not follow the cut frame's sof");
+      check(lrx_credits_received == credits_before + 1 && lrx_credits == 1,
+            $sformatf("ENABLE clear: a sof forced before the returned credit's pulse got %0d pulses for the two frames, and the loop holds %0d credits",
+                      lrx_credits_received - credits_before, lrx_credits));
       cycles(200);
       check(xbi_words == words_before, "ENABLE clear: xbi took a word");
       ahb_write(A_CONTROL, 32'h1);
@@ -1501,6 +1707,7 @@ package tlp_tb_runs_pkg;
       staging_boundary();
       descriptor_limit();
       frames_without_credit();
+      pulse_near_forced_sof();
       enable_clear();
       down_staging_fill();
       xbo_ready_percent = 60;

@@ -151,6 +151,11 @@ module tlp_tb_xbar
       !rst_core_n |-> !signal;
   endproperty
 
+  property p_ctl_idle(logic valid, logic [7:0] ctl);
+    @(posedge clk_core) disable iff (!checks_on)
+      !valid |-> ctl == 8'h00;
+  endproperty
+
   property p_no_error_flag;
     @(posedge clk_core) disable iff (!rst_core_n || !checks_on)
       xbo_valid |-> !xbo_ctl[CTL_ERROR];
@@ -165,6 +170,8 @@ module tlp_tb_xbar
     else fail("xbo: offered word changed or was withdrawn before it moved");
   a_xbi_held: assert property (p_word_held(xbi_held, xbi_valid, xbi_data, xbi_ctl))
     else fail("xbi: bench changed an offered word");
+  a_xbo_ctl_idle: assert property (p_ctl_idle(xbo_valid, xbo_ctl))
+    else fail($sformatf("xbo: xbo_ctl %02h with xbo_valid low", $sampled(xbo_ctl)));
   a_xbo_reset: assert property (p_quiet_in_reset(xbo_valid))
     else fail("xbo_valid high while rst_core_n is asserted");
   a_xbi_reset: assert property (p_quiet_in_reset(xbi_ready))
