@@ -47,6 +47,9 @@ step shift_proof scripts/shift_proof.sh "$final"
 # Clock insertion, skew and clock-path slew at each corner and mode
 step clock_tree scripts/clock_tree_check.sh "$final"
 
+# Down FIFO write pointer into its synchronizer, on the latency path
+step latency_route scripts/latency_route.sh "$final"
+
 # Hold buffers by cause against 8% of standard-cell area
 step hold_buffers scripts/hold_buffers.sh "$final"
 
