@@ -132,7 +132,7 @@ eco: route
 			mkdir -p $(REPORTS)/eco_round$$round && \
 			cp $(REPORTS)/5_3_eco_paths_* $(REPORTS)/5_3_eco_endpoints_* $(REPORTS)/5_3_eco_after.verdict $(REPORTS)/eco_round$$round/ && \
 			echo $$round > $(REPORTS)/5_3_eco_rounds.txt || exit 1; \
-			grep -q '^met' $(REPORTS)/5_3_eco_after.verdict && break; \
+			if grep -q '^met' $(REPORTS)/5_3_eco_after.verdict; then break; fi; \
 		done)
 
 # Fill cells, metal fill, final report and GDS. The fill rules are given on
