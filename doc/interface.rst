@@ -157,7 +157,8 @@ including the eof word.
 At ``rst_core_n`` alone, a word of an open frame that is on offer at
 ``ltx`` stays unchanged until it is taken, and a waiting sof word that has
 not moved is withdrawn (``ltx_valid`` falls for at least one cycle). An
-open frame is then ended with one word that has eof set, EOFa and zero data.
+open frame is then ended with one word that has eof set, EOFa, ``half``
+set and zero data.
 At ``rst_ltx_n`` the port is cleared and an open frame is cut without eof.
 
 AHB-Lite slave

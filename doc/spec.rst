@@ -574,8 +574,7 @@ short frames can wait in the down FIFO. At a ``rst_core_n`` a word of the
 open frame that waits at ``ltx`` stays in the FIFO's output register until
 it is taken, because the FIFO keeps an offered word through its clear. A
 waiting sof is withdrawn instead, and leaves the register a cycle before
-the EOFa word is offered. The EOFa word that then ends the open ``ltx``
-frame has zero data and ``half`` set.
+the EOFa word that ends the open ``ltx`` frame is offered.
 
 
 Units
