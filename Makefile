@@ -115,11 +115,14 @@ route: grt
 # patches from the database in memory. A round whose extracted result
 # misses the view's target can be followed by another on that extraction,
 # up to ECO_ROUNDS, and each round's path reports are kept in
-# REPORTS/eco_roundN. The stage runs one round: in a trial on a result that
-# already met the target, a second round, made to aim higher, lost 0.037 ns
-# at ss once rerouted (run record r18t).
+# REPORTS/eco_roundN. The stage runs up to two rounds. In run r19 the first
+# round's extraction read +0.103 ns at ss against the target of 0.130, with
+# ahb_hrdata[6] 0.088 ns below the view, and a second round repairs on that
+# extraction. A round after a met verdict does not run: in a trial that forced
+# one on a result that met the target, it lost 0.037 ns at ss once rerouted
+# (run record r18t).
 ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_paths.tcl
-ECO_ROUNDS = 1
+ECO_ROUNDS = 2
 
 eco: route
 	$(call stage,eco,$(RESULTS)/5_2_route_drt.odb $(SDC) flow/config.mk flow/rc.tcl flow/route.mk flow/eco.mk $(ECO_SCRIPTS) Makefile,\

@@ -589,8 +589,10 @@ west region.
        placement estimate (flow/rc.tcl) and only resizing cells and
        swapping pins, since the global routes that the round before left
        stop the estimate and the repair's buffering on nets whose pins they
-       no longer reach (RSZ-0074). It runs one round: in a trial, a second
-       round lost 0.037 ns at ss once rerouted (run record r18t). The own check
+       no longer reach (RSZ-0074). It runs a second round only where the
+       first one's extraction misses the target, and no third: in a trial
+       that forced a second round on a result that met the target, it lost
+       0.037 ns at ss once rerouted (run record r18t). The own check
        ``eco_view`` sets the last round's 20 worst setup paths at ss beside
        the same paths extracted after rerouting, and every endpoint below
        the target beside its worst path in the view. No session that writes
