@@ -783,9 +783,10 @@ of one ``clk_core`` period (12.5 ns) with ``set_false_path -hold``, and so
 is every other crossing, except the down FIFO's write pointer. That pointer
 is on the down latency path, where each nanosecond of its route adds a
 nanosecond of latency in the worst phase. The latency table leaves the down
-direction half a core cycle (6.25 ns), of which three loop cycles counted as
-1.5 core cycles each take 0.21 ns (3 x 18.821 ns against 56.25 ns) and the
-loop clocks' setup uncertainty 0.5 ns. The pointer's route into its
+direction half a core cycle (6.25 ns), of which the three loop cycles that
+it counts as 1.5 core cycles each take 0.21 ns more than counted
+(3 x 18.821 ns against 56.25 ns) and the loop clocks' setup uncertainty
+0.5 ns, which leaves about 5.5 ns. The pointer's route into its
 synchronizer is therefore bounded at 5.0 ns, in the sign-off and the flow
 constraints alike.
 
