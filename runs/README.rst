@@ -215,3 +215,14 @@ listed for information only.
      - 0
      - 0 router, 0 sign-off
      - not measured
+   * - `r19 <r19_eco_short.rst>`_
+     - ``dace0c5``
+     - clean ``make signoff`` of the mended RTL and constraints; stopped in
+       the ECO stage by the Makefile's round loop, after one round
+     - -0.477 before the ECO, view +0.189, after +0.103 (func ss,
+       extracted)
+     -
+     - +0.064 at ff (ECO's extraction)
+     - 0
+     - 1 antenna net left to the router
+     - not measured
