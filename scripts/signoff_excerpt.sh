@@ -22,6 +22,8 @@ done
 echo
 grep -E 'ss  clk_|MISS|within|failed' "$own/clock_tree.log" | cut -c1-170
 echo
+cat "$own/latency_route.log"
+echo
 tail -n 9 "$own/hold_buffers.log"
 echo
 head -n 22 "$own/eco_view.log"
