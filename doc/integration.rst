@@ -223,9 +223,9 @@ after it (external hold requirement).
      - 0.4
 
 In the shift mode the functional ports keep their budgets against
-``clk_scan``. On run r17 every port met its budget at ss, tt and ff in
+``clk_scan``. On run r20 every port met its budget at ss, tt and ff in
 both modes. The tightest is the AHB read data, whose worst output
-(``ahb_hrdata[21]``) has 0.124 ns to spare at ss (0.011 ns in run r15).
+(``ahb_hrdata[6]``) has 0.162 ns to spare at ss.
 
 The three resets (``rst_core_n``, ``rst_lrx_n``, ``rst_ltx_n``) are active
 low. They may assert at any time and independently, and each release is
@@ -425,9 +425,9 @@ SDC.
 
 The figures are from the build of 10b69d8, in ns, view against netlist.
 No port differed by more than 3 ps (the setup of ``ltx_data[43]`` at ss).
-Release 1.1's views, built by ``make handoff`` on run r17's layout, passed
-the same comparison at ss, tt and ff, with no group more than 1 ps apart
-(runs/r17_liberty.txt), and the edited arc was caught there too.
+The views built by ``make handoff`` on run r20's layout passed the same
+comparison at ss, tt and ff, with no group more than 1 ps apart
+(runs/r20_liberty.txt), and the edited arc was caught there too.
 
 .. list-table::
    :header-rows: 1

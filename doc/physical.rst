@@ -900,7 +900,9 @@ down FIFO's write pointer reaches its synchronizer in under about 5.5 ns.
 The constraints bound that route at 5.0 ns (the specification, Crossings),
 from the floorplan on: scan replacement drops the bound with the flops that
 it replaces, so flow/scan_replace.tcl sets it again, and placement and
-repair then keep the route short. A bypass around an empty staging buffer
+repair then keep the route short. On run r20's final layout it is
+1.490 ns at ss for the worst of the four bits (own check
+``latency_route``, extracted). A bypass around an empty staging buffer
 would save 3 cycles in either direction and is held in reserve.
 
 Timing budgets

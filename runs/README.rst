@@ -5,7 +5,7 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 ss 1.60 V 100 C in the ``func`` mode with placement parasitics and ideal
 clocks, unless the row or the record says otherwise. ``signoff.csv`` holds
-the figures that sign-off recorded for r17, written over those of the
+the figures that sign-off recorded for r20, written over those of the
 earlier passes, whose main figures stand in their records. Hold before the clock tree is
 listed for information only.
 
@@ -226,3 +226,15 @@ listed for information only.
      - 0
      - 1 antenna net left to the router
      - not measured
+   * - `r20 <r20_release.rst>`_
+     - ``0f8977d``
+     - clean run of the mended RTL and constraints from an empty build:
+       GDS, SIGNOFF PASS at ``tlp``, both modes, ss, tt and ff; own checks
+       9 of 9; release run against r17's recorded figures failed on
+       ``record`` only
+     - +0.162 (func ss)
+     - 0
+     - +0.064 (least over modes and corners)
+     - 0
+     - 0 router, 0 sign-off
+     - 46.34%

@@ -96,7 +96,7 @@ four-state check, the shift-mode proof, the clock trees (``clk_core``
 3.210 / 0.313 ns at ss), hold buffers, the ECO's view check and
 utilization. This is release 1.1.
 
-runs/layout.png is r17's GDS (``scripts/layout_picture.py`` on
+runs/r17_layout.png is r17's GDS (``scripts/layout_picture.py`` on
 6_final.gds). The stage logs give the run's time at 10 threads, with other
 runs on the machine: synthesis to the clock tree 18 minutes, global route
 15, detailed route 1 hour 31 minutes, the ECO 1 hour 11 minutes, finish 4,
