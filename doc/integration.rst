@@ -96,9 +96,9 @@ The block's static IR drop is measured from those crossings and from the
 via4 cuts of our met5 straps, over which the chip's VDD straps lie (5,607
 VDD and 5,154 VSS feed points, ``power.sources`` in the sign-off
 configuration), with the workload's switching activity and 6 mW counted for
-each SRAM. On run r15 at tt it is 0.8 mV (0.05%) on VDD and 29.9 mV
+each SRAM. On run r20 at tt it is 0.8 mV (0.05%) on VDD and 29.9 mV
 (1.66%) on VSS, worst at the SRAM ``u_rev``, against 3% on each
-rail. The block draws 159.2 mW at tt on the workload run, 79.5 mW of it in
+rail. The block draws 159.4 mW at tt on the workload run, 79.5 mW of it in
 the SRAMs by their own typical-only model, which makes it an estimate. The
 chip's own drop from its bumps down to the crossings adds to ours, so the
 two together must stay within the chip's limit. A grid with another
@@ -138,7 +138,7 @@ pins must fit within these figures. The targets for the insertion delay
 inside the block are 3.8 ns for ``clk_core`` and 3.0 ns for the loop
 clocks, with skews of 0.6 ns and 0.5 ns. The chip's clock tree must allow
 for the insertion delays of the final layout, which our clock check
-measured on the extracted layout of run r15 (latest sink, and skew, in ns,
+measured on the extracted layout of run r20 (latest sink, and skew, in ns,
 without derates):
 
 .. list-table::
@@ -151,34 +151,34 @@ without derates):
      - ff 1.95 V -40 C
    * - ``clk_core``
      - func
-     - 3.207 (0.310)
-     - 1.818 (0.198)
-     - 1.235 (0.142)
+     - 3.271 (0.362)
+     - 1.863 (0.235)
+     - 1.268 (0.171)
    * - ``clk_lrx``
      - func
-     - 2.691 (0.205)
-     - 1.506 (0.138)
-     - 1.011 (0.103)
+     - 2.759 (0.259)
+     - 1.547 (0.144)
+     - 1.039 (0.106)
    * - ``clk_ltx``
      - func
-     - 2.331 (0.161)
-     - 1.315 (0.080)
-     - 0.893 (0.048)
+     - 2.447 (0.177)
+     - 1.403 (0.109)
+     - 0.959 (0.081)
    * - ``clk_scan`` through the ``clk_core`` tree
      - shift
-     - 3.387 (0.310)
-     - 1.917 (0.198)
-     - 1.301 (0.142)
+     - 3.450 (0.362)
+     - 1.962 (0.235)
+     - 1.333 (0.171)
    * - ``clk_scan`` through the ``clk_lrx`` tree
      - shift
-     - 2.870
-     - 1.605
-     - 1.077
+     - 2.939
+     - 1.647
+     - 1.104
    * - ``clk_scan`` through the ``clk_ltx`` tree
      - shift
-     - 2.512
-     - 1.415
-     - 0.959
+     - 2.629
+     - 1.503
+     - 1.025
 
 The shift mode adds the ``clk_scan`` port buffer (0.18 ns at ss) to every
 tree. The Liberty views carry the latencies of the final layout. The port budgets count from the mean clock arrival at our port

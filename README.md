@@ -78,7 +78,7 @@ count: r19 and r20 ran the same inputs and parted in detail (4,518,335 and
 | routing, DRC, LVS | clean | router 0 after the ECO; sign-off routing, DRC (236 rules) and LVS pass | r20 |
 | antennas | none | none (4,046 diodes) | r20, sign-off and own utilization check |
 | static IR drop | under 3% on each rail | 0.05% on VDD (0.8 mV), 1.66% on VSS (29.9 mV), at tt with the workload's activity and 6 mW per SRAM | r20, sign-off |
-| power | | 159.4 mW at tt | r20, sign-off, workload activity |
+| power | | 159.4 mW at tt, 79.5 mW of it in the SRAMs | r20, sign-off, workload activity |
 | scan chains | every chain flushes | 8 of 8 (2,238 bits, 3,365 shift cycles) | r20, own check |
 | control outputs after reset | never unknown | 30 of 30 known | r20, own check |
 | FIFO Gray pointers | one bit per step, depths 8 to 24 | proved at all 17 depths | `.ci/run` on `01c4bae` |
