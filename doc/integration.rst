@@ -272,7 +272,7 @@ Scan, requires.
 A load of 1,108 bits takes 44.3 us at 25 MHz. The lockup latches
 (sky130_fd_sc_hd__dlxtn) are clocked by the tree that launches into them and
 pass the bit at the falling edge, so each change of tree has half a shift
-period of hold. The counts are those of run r15's final netlist, whose
+period of hold. The counts are those of run r20's final netlist, whose
 chains the scan shift check flushed, and the floorplan check prints them
 on the placed design.
 
@@ -560,8 +560,9 @@ the tolerance, or when a session, a figure or a parasitic cannot be read.
 It runs apart from ``make handoff``. ``make check-liberty-edited`` runs the
 same comparison on a copy of the late ss view with the rising
 clock-to-output of ``xbo_valid`` made 0.1 ns late, and passes only if that
-port fails. On the build of 10b69d8 both passed at every corner, and the
-edited port read 0.039 ns over the netlist, against 0.000 in the real view.
+port fails. On run r20's layout both passed at every corner, and the
+edited port read 0.099 ns over the netlist at ss, against 0.001 ns under it
+in the real view.
 
 What was run
 ============
@@ -573,22 +574,22 @@ What was run
      - run
      - scope
    * - sign-off (``make signoff``)
-     - r15
+     - r20
      - DRC with the kit's deck, LVS, routing, antennas, grid and static IR
        at tt, timing in both modes at ss, tt and ff on extracted
        parasitics, gate-level simulation, netlist against RTL, crossings,
        bench, coverage and mutants
-   * - scan shift, four-state, shift-mode proof, clock trees, hold buffers,
-       utilization
-     - r15
+   * - scan shift, four-state, shift-mode proof, clock trees, the down
+       write pointer's route, hold buffers, the ECO's view, utilization
+     - r20
      - the project's own checks, on the final layout but for the
        four-state check, which simulates the RTL
    * - views and their port check (``make handoff``)
-     - r15
+     - r20
      - every view built from the final database, ports against the RTL top
    * - Liberty views against the netlist (``make check-liberty``,
        ``make check-liberty-edited``)
-     - the build of 10b69d8
+     - r20
      - late and early views written by the current flow, each corner in a
        one-instance parent against the netlist and SPEF
 
