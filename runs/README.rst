@@ -230,8 +230,8 @@ listed for information only.
      - ``0f8977d``
      - clean run of the mended RTL and constraints from an empty build:
        GDS, SIGNOFF PASS at ``tlp``, both modes, ss, tt and ff; own checks
-       9 of 9; release run against r17's recorded figures failed on
-       ``record`` only
+       9 of 9; release run SIGNOFF PASS (30 checks) from ``2737597``,
+       release 1.2
      - +0.162 (func ss)
      - 0
      - +0.064 (least over modes and corners)

@@ -1,5 +1,5 @@
-r20: the mended RTL and constraints laid out and signed off
-============================================================
+r20: the mended RTL and constraints laid out and signed off (release 1.2)
+=========================================================================
 
 Run r20 is one layout of ``0f8977d`` on a clean clone with an empty build
 folder, at 10 threads: ``make NUM_CORES=10 route`` from 18:45, begun at
@@ -116,11 +116,16 @@ failed: record``. The lock passed; the record failed on three figures that
 the 5.0 ns bound moved: 14 exceptions (recorded 12), 820 excepted
 endpoints (808) and 17.5 ns of distinct maximum delays (12.5).
 
+``signoff run signoff/tlp.toml --release -j 12`` on the same build, from a
+checkout of ``2737597``, which records r20's figures, ran from 00:15 to
+01:16 and ended ``SIGNOFF PASS tlp: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, the lock and the record among the passed
+checks. This is release 1.2.
+
 runs/layout.png is r20's GDS (``scripts/layout_picture.py`` on
 6_final.gds).
 
 Not run
 -------
 
-A release run against r20's recorded figures (``2737597``) was not run to
-the end, so this layout is not a release.
+Nothing of the sign-off was left out.

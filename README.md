@@ -16,24 +16,26 @@ SRAMs, and signed off at ss 1.60 V 100 C, tt and ff in the `func` and
 
 ## Release
 
-**No release contains the mended design yet.** Run r20's layout, below,
-signs off at `tlp` and passes the project's own checks. `signoff run
-signoff/tlp.toml --release` on r20's build, from a checkout of `0f8977d`,
-passed 29 checks, the locked limits among them, and failed only `record`:
-that checkout's runs/signoff.csv held run r17's figures, and the new 5.0 ns
-bound moved three of them (14 exceptions for 12, 820 excepted endpoints for
-808, and 17.5 ns of distinct maximum delays for 12.5). `2737597` records
-r20's figures, and a release run against them has not been run to the end.
+**Release 1.2**, from commit `2737597`, is run r20's layout. Its sign-off
+ended **SIGNOFF PASS** at `tlp` (28 checks passed), and the project's own
+checks passed (9 of 9). `signoff run signoff/tlp.toml --release` on r20's
+build, from a checkout of `2737597`, which records r20's figures in
+runs/signoff.csv, then ended **SIGNOFF PASS** with the release bars applied
+(30 checks passed, the locked limits and the recorded figures among them).
+**Release 1.2 is signed off.** An earlier release run on the same build,
+from `0f8977d`, whose runs/signoff.csv still held run r17's figures,
+failed only `record`: the new 5.0 ns bound had moved three of them (14
+exceptions for 12, 820 excepted endpoints for 808, and 17.5 ns of distinct
+maximum delays for 12.5).
 
 Run r20 is one layout of commit `0f8977d` at 10 threads on a clean clone
 with an empty build folder (`make route` from `946d645`, whose later
 commits up to `0f8977d` change no stage's input through the detailed
 route, then `make finish` and `scripts/signoff.sh`). It is a new run of the
 whole flow: no ECO patch or metal change of an earlier layout is used, and
-none is kept in the tree. Its sign-off ended **SIGNOFF PASS** at `tlp`
-(28 checks passed), with setup at ss of +0.162 ns in `func`, and the project's
-own checks passed (9 of 9), the down FIFO's write pointer route among them
-(1.490 ns at ss against its bound of 5.0 ns). Excerpts are in
+none is kept in the tree. Setup at ss is +0.162 ns in `func`, and the
+down FIFO's write pointer reaches its synchronizer in 1.490 ns at ss
+against its bound of 5.0 ns (own check `latency_route`). Excerpts are in
 runs/r20_signoff_excerpt.txt and runs/r20_worst_paths.txt, and the run
 record is runs/r20_release.rst.
 
@@ -46,11 +48,11 @@ dropped; `rst_core_n` put the EOFa word in place of a word held at `ltx`
 and of a waiting sof; `ltx_ctl` kept a withdrawn sof word's flags for one
 cycle; and the down FIFO's write pointer was bounded at 12.5 ns into its
 synchronizer, which allows a down latency of 16.5 cycles. Neither should be
-used.
+used; release 1.2 replaces them.
 
 ## Targets and results
 
-Each figure below is run r20's (`0f8977d`), read from its sign-off report,
+Each figure below is run r20's (`0f8977d`, release 1.2), read from its sign-off report,
 its own checks and its stage logs; the figures of releases 1.0 and 1.1 are
 in their run records (r15, r17). The bench, coverage and mutant figures are
 sign-off's, on the RTL of `dace0c5`, in the same run. runs/ has the record
@@ -107,8 +109,6 @@ Open, and weaknesses that we know of:
   crossbar stalls, not the about two that the requirements ask for, because
   a credit needs 268 unreserved words of the 512 and a second maximum frame
   would need 536 (the specification, section Up credits).
-- No release contains the mended RTL and constraints: the release run
-  against r20's recorded figures (`2737597`) has not been run to the end.
 - The ECO's view and its extraction after rerouting still part on single
   paths: in r20 the 20 worst paths at ss lost at most 0.026 ns against the
   view (tolerance 0.030 ns), no endpoint ended below the view's target of
