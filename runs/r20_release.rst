@@ -120,7 +120,7 @@ endpoints (808) and 17.5 ns of distinct maximum delays (12.5).
 checkout of ``2737597``, which records r20's figures, ran from 00:15 to
 01:16 and ended ``SIGNOFF PASS tlp: 30 passed; not applicable: frozen,
 rebuilt, levels, faults``, the lock and the record among the passed
-checks. This is release 1.2.
+checks (runs/r20_release_run.txt). This is release 1.2.
 
 runs/layout.png is r20's GDS (``scripts/layout_picture.py`` on
 6_final.gds).
